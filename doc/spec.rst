@@ -1,0 +1,535 @@
+Mudstone-RMSC specification
+===========================
+
+Mudstone-RMSC is the multi-frame RGBW remosaic engine of an automotive
+front-camera SoC. It takes RGBW RAW tiles from two front cameras, finds block
+motion against earlier frames on a half-resolution white plane, fetches
+motion-compensated RAW patches of those frames, uses them to fill colour sites
+that the RGBW pattern lacks, and resamples the result to Bayer (RGGB) with a
+white-guided 5x5 kernel. It also emits the white plane, which later frames use
+as their reference, and the block vectors for the vision backend.
+
+The design is one flat level, ``rmsc``, built on ASAP7 for 1.1 GHz under the
+long-life grade. This document is the reference for verification and for the
+reference model in ``model/``. The ports and registers are specified in
+``doc/interface.rst``. The motion search follows Sections 2.3 and 3.2 of
+"Euphrates: Algorithm-SoC Co-Design for Low-Power Mobile Continuous Vision".
+
+Frame, stripes and block order
+------------------------------
+
+A frame of one camera is ``16*2*C`` pixels wide and ``16*R`` pixels high, where
+``C`` is the number of block columns in a stripe and ``R`` the number of block
+rows. Both come from the FRAME_SIZE register. The product frame is 3840x2160,
+so ``C`` = 120 and ``R`` = 135 (the defaults). ``C`` must lie in 2 to 120 and
+``R`` in 2 to 135.
+
+The frame is cut into two stripes of ``C`` block columns. A frame of the engine
+covers both cameras. The blocks are processed in this order, and every stream
+and every output follows it:
+
+.. code-block:: text
+
+   for stripe s in 0, 1
+     for block row r in 0 .. R-1
+       for camera k in 0, 1
+         for block column c in 0 .. C-1      (west to east within the stripe)
+
+The absolute block column is ``a = s*C + c``. The block's top-left pixel is
+``(X0, Y0) = (16a, 16r)``. Its top-left white plane sample is
+``(Xp, Yp) = (8a, 8r)``. The white plane is ``PW = 16C`` samples wide and
+``PH = 8R`` high.
+
+Every stage takes at most 256 cycles per block, so one pixel leaves each cycle
+in steady state. A frame of 3840x2160 for two cameras is 64,800 blocks.
+
+RGBW pattern and Bayer phase
+----------------------------
+
+The RGBW pattern has a white sample wherever ``x + y`` is even. The other two
+sites of each 2x2 cell (the cell whose top-left pixel has even ``x`` and ``y``)
+carry one colour, given by the cell's parity ``(x/2 mod 2, y/2 mod 2)``:
+
+===========  ======
+cell parity  colour
+===========  ======
+(0, 0)       G
+(1, 0)       R
+(0, 1)       B
+(1, 1)       G
+===========  ======
+
+A 4x4 tile of the pattern therefore reads::
+
+   W G W R
+   G W R W
+   W B W G
+   B W G W
+
+The output is Bayer RGGB with R at pixel ``(0, 0)`` of the frame: R where
+``x`` and ``y`` are both even, B where both are odd, and G elsewhere. Block
+origins are multiples of 16, so a pixel's phase within the 4x4 pattern is its
+position within the block modulo 4.
+
+The white plane
+---------------
+
+Each 2x2 cell holds two white samples ``w0`` and ``w1`` (12-bit). The white
+plane sample of the cell is
+
+.. code-block:: text
+
+   wp = min(255, (w0 + w1 + 16) >> 5)
+
+which is the average of the two, rounded to 8 bits. The tile loader computes
+the 8x8 white block of the block's own 16x16 pixels, which the matchers search
+with and the white plane output carries.
+
+Tiles
+-----
+
+A tile is the block plus a margin of two pixels: 20x20 RAW samples covering
+pixels ``X0-2 .. X0+17`` and ``Y0-2 .. Y0+17``. Tile row ``i`` and column ``j``
+hold pixel ``(X0-2+j, Y0-2+i)``. A tile is 40 beats of ten 12-bit samples. Beat
+``b`` carries tile row ``b >> 1`` and columns ``10*(b & 1)`` to
+``10*(b & 1) + 9``, sample ``m`` of the beat in bits ``12m+11 .. 12m``. Bits
+127 to 120 carry nothing.
+
+Samples outside the frame
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the frame edges part of the margin lies outside the frame. The output never
+depends on what the DMA sends there. The tile loader replaces each such sample
+by the in-frame sample of the same colour phase nearest the edge, four pixels
+inward: ``x' = x + 4`` for ``x < 0``, ``x' = x - 4`` for ``x >= 16*2*C``, and
+likewise in ``y``. A plain mirror about the edge would change the sample's
+colour, because the pattern repeats every four pixels. Columns are replaced
+within the beat that carries them. Rows 0 and 1 of a tile in block row 0 take
+rows 4 and 5, and rows 18 and 19 of a tile in the last block row take rows 14
+and 15.
+
+Tile buffer
+~~~~~~~~~~~
+
+The tile buffer (one fakeram_256x128) holds six tile slots of 40 words. Slot
+``t`` uses words ``40t .. 40t+39``, one beat per word in beat order. A tile
+holds its slot from its load until its resample ends: load, search, two block
+times of patch wait, and fill with resample, plus one slot so that the next
+load can start while the oldest resample finishes. Six slots use 240 of the
+256 words.
+
+Motion search
+-------------
+
+Vectors
+~~~~~~~
+
+A vector is in white plane samples (two pixels). Each component is 5-bit two's
+complement: ``vx`` in -16 to +15 and ``vy`` in -12 to +12, which makes the
+10-bit vector. The full-resolution displacement is ``(2vx, 2vy)``, so a white
+site always maps onto a white site of the reference frame.
+
+Search window
+~~~~~~~~~~~~~
+
+Each reference has a search window of six column groups of 8 plane columns by
+32 plane rows, in three window banks (fakeregfile_64x64, 64 words of 64 bits).
+Groups are counted per block row of a camera: group ``n`` covers plane columns
+``8*(s*C + n - 2)`` to ``+7`` and plane rows ``8r - 12`` to ``8r + 19``. Group
+``n`` lives in bank ``n mod 3`` and half ``(n div 3) mod 2``, one 64-bit word
+per row, at address ``32*half + row``. Sample ``m`` of the word (the plane
+column ``8*(s*C+n-2) + m``) is in bits ``8m+7 .. 8m``.
+
+The search of block ``c`` reads groups ``c`` to ``c+4`` (block columns ``c-2``
+to ``c+2``). While it runs, group ``c+5`` is written into the half that held
+group ``c-1``. A block row needs groups 0 to ``C+3``. Before its first block,
+groups 0 to 4 are loaded. Group ``n >= 5`` is written once the search of block
+``n-5`` has ended. No group is written during the last block's search.
+
+Any 15 adjacent window columns lie in at most three adjacent groups, which sit
+in three different banks, so each cycle reads one word from each bank with no
+conflict.
+
+Candidates
+~~~~~~~~~~
+
+The search is centred on ``(cx, cy)``, computed by the predictor. The
+candidates are ``v = (cx + dx, cy + dy)`` for ``dx`` and ``dy`` in -7 to +7,
+225 in all. The matcher runs 30 passes of 8 cycles. For each ``dy`` from -7 to
++7 there are two passes, the first for ``dx`` -7 to 0 and the second for
+``dx`` +1 to +8. A pass reads one window row per cycle (block rows 0 to 7),
+selects the 15 samples that its eight candidates need, forms 64 absolute
+differences against the white block row and adds each candidate's eight into
+its accumulator. The lane ``dx = +8`` is masked.
+
+The SAD of a candidate is the sum of the 64 absolute differences between the
+white block and the 8x8 plane samples at ``(Xp + vx, Yp + vy)``, 14 bits.
+
+A candidate is masked when its 8x8 block leaves the white plane, that is unless
+``0 <= Xp + vx``, ``Xp + vx + 7 <= PW - 1``, ``0 <= Yp + vy`` and
+``Yp + vy + 7 <= PH - 1``. After the centre clamp below, only candidates in the
+first and last block rows are ever masked in ``y``, and none in ``x`` while
+``C >= 2``. The clamp also keeps every candidate within the vector range and
+within the window, so no other mask is needed.
+
+Best candidate and ties
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The best candidate is the unmasked one with the least SAD. Among equal SADs the
+one with the least ``|vx| + |vy|`` wins, and among those the one reached first
+(least ``dy``, then least ``dx``). The second rule keeps flat areas, where
+every candidate has the same SAD, from walking the vectors to the window
+corner. The zero vector and its neighbours then win, and the next block's
+centre stays near zero.
+
+Confidence
+~~~~~~~~~~
+
+The confidence is ``255 * (1 - SAD/(255*64))``, which is exactly
+``255 - SAD/64``, rounded:
+
+.. code-block:: text
+
+   conf = 255 - ((SAD + 32) >> 6)
+
+Next search centre
+~~~~~~~~~~~~~~~~~~
+
+The centre of block ``(r, c)`` blends the best vector ``L`` of its left
+neighbour (the block before it, ``c - 1``, same row, camera and reference) with
+the vector ``A`` of the block above (``r - 1``, same column, camera and
+reference), after Section 3.2 of the reference document. With ``confL`` the
+left neighbour's confidence and CONF_THRESHOLD from the frame's configuration:
+
+.. code-block:: text
+
+   w = confL            if confL > CONF_THRESHOLD
+       128              otherwise
+   p = (w*L + (256 - w)*A + 128) >>> 8          per component, arithmetic shift
+
+The first block of a stripe row (``c = 0``) has no left neighbour, even in
+stripe 1, and uses ``p = A``. A block in row 0 has no above neighbour and uses
+``p = L``. Block ``(0, 0)`` uses ``p = 0``.
+
+The centre is then clamped to the window and moved inward at the frame edges,
+in this order:
+
+.. code-block:: text
+
+   cx = clamp(px, -9, +8)
+   cx = max(cx, min(+8, 7 - Xp))
+   cx = min(cx, max(-9, PW - 15 - Xp))
+   cy = clamp(py, -5, +5)
+   cy = max(cy, min(+5, 7 - Yp))
+   cy = min(cy, max(-5, PH - 15 - Yp))
+
+With ``cx`` in -9 to +8 every candidate lies in the vector range and reads
+window columns 0 to 39. In block rows 0 and ``R - 1`` the window cannot hold
+the whole search inside the plane, and the masks do the rest. The zero vector
+always lies inside the plane, so every search has unmasked candidates.
+
+Search loop budget
+~~~~~~~~~~~~~~~~~~
+
+The loop from one search to the next is the critical one, because the next
+centre needs this block's best vector.
+
+============================================================  ======
+step                                                          cycles
+============================================================  ======
+window read to the last row's accumulate                      2
+last accumulate to the next block's first window read         14
+30 passes of 8 rows                                           240
+total                                                         256
+============================================================  ======
+
+Reference frames
+~~~~~~~~~~~~~~~~
+
+``NUM_REFS`` (2 in this build) references are searched. The REFS_VALID
+register gives for each camera how many of them are valid (references 0 to
+``n-1``), because the first frames after a start have fewer. A value above
+``NUM_REFS`` counts as ``NUM_REFS``. A reference that is not valid gets no
+window data, no search, no patch request and no patch. Its vector is zero with
+confidence 0 and SAD 0, and the fill ignores it. The DMA sends nothing on
+``refw`` or ``patch`` for it.
+
+Vector row buffer
+~~~~~~~~~~~~~~~~~
+
+The vector row buffer (fakeram_256x64) keeps, for each camera and block column
+of the stripe, the vectors of the row above. Entry ``120k + c`` holds one word
+with ``{conf[7:0], vy[4:0], vx[4:0]}`` of reference ``i`` in bits ``18i+17 ..
+18i``. The buffer has no write mask, so ``rmsc_vector_store`` alone owns it and
+writes each block's entry as one word after all predictors have finished. It
+reads the above entry of the next block as one word while the current block is
+searched.
+
+Patches
+-------
+
+After the search of block ``(s, r, k, c)``, one patch request goes out per
+valid reference, in reference order. The patch of reference ``i`` is the
+20x20 RAW area of that reference frame of camera ``k`` whose top-left pixel is
+
+.. code-block:: text
+
+   x0 = X0 - 2 + 2*vx
+   y0 = Y0 - 2 + 2*vy
+
+It comes back as 40 beats in the tile's format, in request order. A request is
+issued only when a patch slot is free, and reserves it, so that a returning
+patch is always accepted. Each reference has a patch buffer (fakeram_256x128)
+with four slots of 40 words, one slot index per block for all references.
+
+The fill uses patch cells that lie wholly inside the frame. A patch cell whose
+reference pixels lie outside the frame carries nothing that the output reads,
+because the in-frame sample of the same phase may lie outside the fetched
+patch. Patch origins are even, so a patch cell is either wholly inside or
+wholly outside.
+
+The DMA must return the last beat of a block's last patch within 512 cycles of
+the acceptance of that block's first request. Longer latency lowers the rate
+to ``6 / (4 + L/256)`` of nominal for a latency of ``L`` cycles, because the
+tile buffer holds six slots, and at ``L`` = 674 cycles the 10% allowance is
+spent.
+
+Fill
+----
+
+The fill works on the 8x8 cells of the block (tile cells 1 to 8 in each
+direction) and, for each colour ``X`` of R, G and B, finds the best patch
+value of that colour for the cell. For the cell ``q`` with absolute cell
+coordinates ``(QX, QY)``:
+
+- The tile's own white is ``wt = min(255, (w0 + w1 + 16) >> 5)`` from its two
+  white samples.
+- For each valid reference ``i``, the patch cell at the same tile position
+  comes from reference cell ``(QX + vx_i, QY + vy_i)``. Its colour follows
+  from that cell's parity. Its value is ``a_i = (e0 + e1 + 1) >> 1`` of its
+  two colour samples, and its white ``wi`` is formed like ``wt``.
+- Reference ``i`` passes the ghost test when ``|wt - wi| <= GHOST_THRESHOLD``.
+- For each colour ``X``, the candidate references are the valid ones whose
+  patch cell lies in the frame, passes the ghost test and has colour ``X``.
+  The one with the greatest confidence wins (the lower index on a tie), giving
+  ``F_X = a_i`` and ``M_X = conf_i``. With no candidate, ``F_X = 0`` and
+  ``M_X = 0``.
+
+The fill handles two sites a cycle and keeps ahead of the resample by one cell
+row.
+
+Resample
+--------
+
+The resample emits the 256 Bayer pixels of the block in raster order, one a
+cycle. For pixel ``p`` at block position ``(px, py)`` (tile position
+``(px+2, py+2)``) with Bayer colour ``T``:
+
+- If the RGBW sample at ``p`` has colour ``T`` (a colour site of a G cell), the
+  output is that sample, ``B = raw(p) << 4``.
+- Otherwise the output blends the fill with a white-guided spatial estimate:
+
+.. code-block:: text
+
+   B = (M_T(q) * F_T(q) + (256 - M_T(q)) * E + 8) >> 4
+
+where ``q`` is the cell of ``p``. The spatial estimate ``E`` is the white of
+``p``'s cell plus the mean colour difference of ``T`` in the 5x5 window
+centred on ``p``:
+
+.. code-block:: text
+
+   Wc(t) = (w0 + w1 + 1) >> 1                 white of the cell of t, 12 bits
+   S     = sum over sites t in the 5x5 window with RGBW colour T of (raw(t) - Wc(t))
+   D     = (S * RECIP[n] + 32768) >>> 16      n sites, RECIP[n] = round(65536 / n)
+   E     = clamp(Wc(q) + D, 0, 4095)
+
+The count ``n`` depends only on the pixel's phase, so the division is a
+multiplication by a constant from a table. For pixels that take the estimate:
+
+==========  ======  ======  ======  ======
+py mod 4    px 0    px 1    px 2    px 3
+==========  ======  ======  ======  ======
+0           R, 3    direct  R, 2    G, 6
+1           direct  B, 3    G, 6    B, 4
+2           R, 4    G, 6    R, 3    direct
+3           G, 6    B, 2    direct  B, 3
+==========  ======  ======  ======  ======
+
+The table's cells read "colour, n". ``RECIP`` is 32768, 21845, 16384 and
+10923 for ``n`` of 2, 3, 4 and 6.
+
+The output pixel is 16 bits in 12.4 fixed point, so the four low bits carry
+the fraction of the blend. Its largest value is 65,520.
+
+Outputs
+-------
+
+================  =================================================  ==========================
+stream            beats per block                                    beat layout
+================  =================================================  ==========================
+Bayer out         32                                                 beat ``b``: pixel row ``b >> 1``, columns ``8*(b & 1)`` to ``+7``; pixel ``m`` in bits ``16m+15 .. 16m``
+white plane out   8                                                  beat ``b``: plane row ``b`` of the block; sample ``m`` in bits ``8m+7 .. 8m``
+vectors out       ``NUM_REFS``, in reference order                    ``{SAD[13:0], conf[7:0], vy[4:0], vx[4:0]}``
+patch request     one per valid reference, in reference order        see ``doc/interface.rst``
+================  =================================================  ==========================
+
+Every stream is independent: the engine never makes one stream wait on another
+beyond the buffer depths below.
+
+Units and block schedule
+------------------------
+
+A block passes these stages. Each takes at most 256 cycles, and the sequencer
+starts a stage as soon as its inputs and its buffer slots are ready.
+
+==================  ====================================  ============================
+stage               unit                                  work per block
+==================  ====================================  ============================
+load                ``rmsc_tile_loader``                  40 tile beats, white block
+window              ``rmsc_window_loader``                16 ``refw`` beats per valid reference
+search              ``rmsc_matcher``, ``rmsc_predictor``  240 search cycles, at most 16 more
+request             ``rmsc_patch_request``                one beat per valid reference
+patch               ``rmsc_patch_loader``                 40 beats per valid reference
+fill and resample   ``rmsc_fill``, ``rmsc_resample``      256 cycles
+pack                ``rmsc_bayer_packer`` and the others  32, 8 and ``NUM_REFS`` beats
+==================  ====================================  ============================
+
+``rmsc_vector_store`` owns the vector row buffer. ``rmsc_sequencer`` keeps the
+stripe, row and block counters of each stage, the slot ownership of every
+buffer and the stall control. ``rmsc_regs`` is the AHB-Lite slave and
+``rmsc_cdc`` carries the configuration and status between the clocks.
+
+Memories
+--------
+
+==================  =================  =====  ==========================================  =========
+memory              macro              count  use                                         occupancy
+==================  =================  =====  ==========================================  =========
+window banks        fakeregfile_64x64  6      three per reference, six groups of 32 rows  64 of 64
+tile buffer         fakeram_256x128    1      six tile slots of 40 words                  240 of 256
+patch buffers       fakeram_256x128    2      one per reference, four slots of 40 words   160 of 256
+vector row buffer   fakeram_256x64     1      per camera and block column                 240 of 256
+==================  =================  =====  ==========================================  =========
+
+The write masks of the window banks are tied to all ones. Both ports of each
+bank run on ``clk``, each through its own clock gate. The SRAM models in
+``rtl/`` are written from each macro's LEF and Liberty: one read or write per
+cycle for the single-port buffers, and read data one cycle after the clock
+edge that takes the address.
+
+Start of a stripe row
+~~~~~~~~~~~~~~~~~~~~~
+
+Each block row of a camera starts with an empty search window. Groups 0 to 4
+(80 ``refw`` beats per valid reference) must arrive before the row's first
+search, and the loader writes a window bank at one row a cycle, so a beat of
+two rows takes two cycles. With two valid references the row's start costs
+about 320 cycles, against 30,720 cycles for a row of 120 blocks: about 1%,
+within the 10% that the throughput allows for start-up and DRAM stalls.
+
+Clocks and resets
+-----------------
+
+==========  ======  =====================  =========================  =============================
+clock       port    period                 uncertainty (setup, hold)  domain
+==========  ======  =====================  =========================  =============================
+``clk``     clk     0.909 ns in ``func``   27 ps, 8 ps                every datapath unit, all SRAMs
+``hclk``    hclk    1.876 ns in ``func``   55 ps, 8 ps                AHB-Lite registers, interrupt
+==========  ======  =====================  =========================  =============================
+
+The two clocks are asynchronous. In mode ``shift`` both are driven at 10 ns
+with ``scan_en`` and ``test_mode`` at 1. In mode ``func`` both are 0.
+
+Each clock has its own reset, active low. Every flop uses its reset
+synchronously, because ASAP7 has no scan flop with an asynchronous reset. The
+clocks must run while a reset is asserted.
+
+- ``rst_n`` is asynchronous at the pin and passes a two-flop synchronizer. The
+  stream handshake flops (every ``*_ready`` and ``*_valid``) are reset from the
+  synchronizer's output, and the rest of the datapath from one flop later, so
+  that no port accepts a transfer on the edge where the logic behind it
+  resets. In ``test_mode`` the synchronizer is bypassed, so that scan capture
+  controls the reset.
+- ``hresetn`` is synchronous to ``hclk`` and is timed as an input. The AHB-Lite
+  bus interface flops (the address-phase capture and the response flops) reset
+  from the port itself, and the register bank and the rest of the ``hclk``
+  domain from one retiming flop. An access whose address phase is the first
+  cycle after ``hresetn`` ends is therefore taken, and its data phase finds the
+  registers out of reset.
+- Each reset also reaches the other domain through a synchronizer of its own,
+  which clears that domain's end of every handshake between the domains.
+
+Configuration and START
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration registers live in the ``hclk`` domain. Writing START loads an
+``hclk`` shadow set from FRAME_SIZE, REFS_VALID, CONF_THRESHOLD and
+GHOST_THRESHOLD and sets START_PENDING. A START written while START_PENDING is
+set is ignored. The request to the core is raised from START_PENDING once the
+core's reset has ended as seen in both domains. The shadow stays frozen until
+the acknowledge returns. The core copies the shadow when it is idle, acknowledges,
+and holds its copy for the whole frame. A register write after START therefore
+takes effect at the next START.
+
+START_PENDING and the request are cleared on the edge where the ``hclk`` copy
+of ``rst_n`` becomes asserted. Only a START written on or after that edge is
+kept. A START written while the core is in reset, or in the first cycles after
+it, therefore starts the next frame, while a START written before the reset,
+or one whose acknowledge was still in flight, is dropped.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` alone clears the whole datapath, its copy of the configuration and
+every stream interface. The registers keep their values. If a frame was
+running, INT_STATUS.FRAME_ABORTED is set. After the reset every ``*_ready`` and
+``*_valid`` stays low until the next START, because the streams carry no start
+of frame and the DMA may be part way through a tile. Software restarts in this
+order: stop and flush the DMA's seven channels, write START, restart the DMA.
+
+``hresetn`` alone returns the registers to their defaults and drops ``irq``.
+The core finishes the frame that it holds with its own copy of the
+configuration, then idles until a START. That frame's completion is not
+reported: FRAME_DONE stays clear and FRAME_COUNT does not count it.
+
+End of frame
+~~~~~~~~~~~~
+
+A frame ends when the last block's Bayer, white plane and vector beats and its
+last patch request have been accepted at the ports. The core then signals the
+``hclk`` domain, which sets INT_STATUS.FRAME_DONE and counts FRAME_COUNT.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop, stitched by location after the first global
+placement. Chains stay within one clock domain, and none ends on a
+synchronizer's first stage. There are 16 chains: 15 in the ``clk`` domain and
+one in the ``hclk`` domain. Clock gates are ICGs with their test enable on
+``scan_en``.
+
+Floorplan
+---------
+
+The die is a 1.6:1 rectangle, long edge north, sized so that the placed cells
+and the macros fill 52% of the core. The north edge carries the seven DMA
+streams, west to east in the DMA's order, and the units lie under their pins:
+
+============  ===================================  ===========================================
+x from west   under the pins of                    contents
+============  ===================================  ===========================================
+0 to 15%      tile in                              tile buffer at the north edge; tile loader
+15 to 58%     reference white in, patch request    matchers around their window bank columns; predictors and vector row buffer between them
+58 to 78%     patch in                             patch buffers at the north edge
+78 to 100%    Bayer, white plane and vectors out   fill, resample and packers
+west, south   AHB-Lite, clocks, resets, scan       registers and crossings
+============  ===================================  ===========================================
+
+Macros stay unrotated (R0 or MY) so that their M4 pins are reached along M4. A
+strip of standard-cell rows along the north edge above the tall macros carries
+the port flops. North pins are on M5 and west pins on M4 and M6. Signals use M1
+to M7. The power grid is M1/M2 followpins with M8 and M9 straps, and the clock
+trunk runs on M6 and M7.
+
+The core size is derived from the synthesized netlist, see ``runs/``.
