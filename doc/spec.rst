@@ -102,7 +102,7 @@ At the frame edges part of the margin lies outside the frame. The output never
 depends on what the DMA sends there. The tile loader replaces each such sample
 by the in-frame sample of the same colour phase nearest the edge, four pixels
 inward: ``x' = x + 4`` for ``x < 0``, ``x' = x - 4`` for ``x >= 16*2*C``, and
-likewise in ``y``. A plain mirror about the edge would change the sample's
+likewise in ``y``, each coordinate on its own at a corner. A plain mirror about the edge would change the sample's
 colour, because the pattern repeats every four pixels. Columns are replaced
 within the beat that carries them. Rows 0 and 1 of a tile in block row 0 take
 rows 4 and 5, and rows 18 and 19 of a tile in the last block row take rows 14
@@ -209,7 +209,8 @@ left neighbour's confidence and CONF_THRESHOLD from the frame's configuration:
 
 The first block of a stripe row (``c = 0``) has no left neighbour, even in
 stripe 1, and uses ``p = A``. A block in row 0 has no above neighbour and uses
-``p = L``. Block ``(0, 0)`` uses ``p = 0``.
+``p = L``. The first block of row 0 of each camera, in both stripes, uses
+``p = 0``.
 
 The centre is then clamped to the window and moved inward at the frame edges,
 in this order:
@@ -225,8 +226,11 @@ in this order:
 
 With ``cx`` in -9 to +8 every candidate lies in the vector range and reads
 window columns 0 to 39. In block rows 0 and ``R - 1`` the window cannot hold
-the whole search inside the plane, and the masks do the rest. The zero vector
-always lies inside the plane, so every search has unmasked candidates.
+the whole search inside the plane, and the masks do the rest. The clamp keeps
+at least one candidate inside the plane in each direction, so every search has
+unmasked candidates. With ``R = 2`` the two edge moves in ``y`` conflict, and
+the order above decides ``cy``. The unmasked candidates are the same either
+way.
 
 Search loop budget
 ~~~~~~~~~~~~~~~~~~
@@ -250,8 +254,9 @@ Reference frames
 register gives for each camera how many of them are valid (references 0 to
 ``n-1``), because the first frames after a start have fewer. A value above
 ``NUM_REFS`` counts as ``NUM_REFS``. A reference that is not valid gets no
-window data, no search, no patch request and no patch. Its vector is zero with
-confidence 0 and SAD 0, and the fill ignores it. The DMA sends nothing on
+window data, no search, no patch request and no patch. Its vector beat is all zero
+(SAD, confidence and vector), its row buffer entry is zero, and the fill
+ignores it. The DMA sends nothing on
 ``refw`` or ``patch`` for it.
 
 Vector row buffer
@@ -282,11 +287,17 @@ issued only when a patch slot is free, and reserves it, so that a returning
 patch is always accepted. Each reference has a patch buffer (fakeram_256x128)
 with four slots of 40 words, one slot index per block for all references.
 
-The fill uses patch cells that lie wholly inside the frame. A patch cell whose
-reference pixels lie outside the frame carries nothing that the output reads,
-because the in-frame sample of the same phase may lie outside the fetched
-patch. Patch origins are even, so a patch cell is either wholly inside or
-wholly outside.
+The fill reads only the patch cells of the block itself (patch rows and
+columns 2 to 17). The chosen vector keeps the block's 8x8 plane samples inside
+the plane, so these cells always lie inside the reference frame, and no
+out-of-frame replacement is needed for patches. The patch's two-pixel margin
+is fetched for the DMA's regular 20x20 format and is not read.
+
+The patch slot is the block's index in the frame, in block order from 0,
+modulo 4. Every block counts, including blocks of a camera with no valid
+reference. The request's last flag is set on the requests of the frame's last
+block in block order, so no request carries it when camera 1 has no valid
+reference.
 
 The DMA must return the last beat of a block's last patch within 512 cycles of
 the acceptance of that block's first request. Longer latency lowers the rate
@@ -303,14 +314,15 @@ value of that colour for the cell. For the cell ``q`` with absolute cell
 coordinates ``(QX, QY)``:
 
 - The tile's own white is ``wt = min(255, (w0 + w1 + 16) >> 5)`` from its two
-  white samples.
+  white samples, ``w0`` at the cell's top-left pixel and ``w1`` at its
+  bottom-right.
 - For each valid reference ``i``, the patch cell at the same tile position
   comes from reference cell ``(QX + vx_i, QY + vy_i)``. Its colour follows
   from that cell's parity. Its value is ``a_i = (e0 + e1 + 1) >> 1`` of its
   two colour samples, and its white ``wi`` is formed like ``wt``.
 - Reference ``i`` passes the ghost test when ``|wt - wi| <= GHOST_THRESHOLD``.
 - For each colour ``X``, the candidate references are the valid ones whose
-  patch cell lies in the frame, passes the ghost test and has colour ``X``.
+  patch cell passes the ghost test and has colour ``X``.
   The one with the greatest confidence wins (the lower index on a tie), giving
   ``F_X = a_i`` and ``M_X = conf_i``. With no candidate, ``F_X = 0`` and
   ``M_X = 0``.
@@ -414,7 +426,7 @@ vector row buffer   fakeram_256x64     1      per camera and block column       
 
 The write masks of the window banks are tied to all ones. Both ports of each
 bank run on ``clk``, each through its own clock gate. The SRAM models in
-``rtl/`` are written from each macro's LEF and Liberty: one read or write per
+``macros/`` are written from each macro's LEF and Liberty: one read or write per
 cycle for the single-port buffers, and read data one cycle after the clock
 edge that takes the address.
 
