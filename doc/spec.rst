@@ -143,8 +143,11 @@ column ``8*(s*C+n-2) + m``) is in bits ``8m+7 .. 8m``.
 The search of block ``c`` reads groups ``c`` to ``c+4`` (block columns ``c-2``
 to ``c+2``). While it runs, group ``c+5`` is written into the half that held
 group ``c-1``. A block row needs groups 0 to ``C+3``. Before its first block,
-groups 0 to 4 are loaded. Group ``n >= 5`` is written once the search of block
-``n-5`` has ended. No group is written during the last block's search.
+groups 0 to 4 are loaded, and group 5 may follow at once into the sixth half.
+Group ``n >= 6`` overwrites group ``n-6``, which the search of block ``n-6``
+reads last, so it is written once that search has ended. Group ``c+5`` thus
+arrives during the search of block ``c``. No group is written during the last
+block's search.
 
 Any 15 adjacent window columns lie in at most three adjacent groups, which sit
 in three different banks, so each cycle reads one word from each bank with no

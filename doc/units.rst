@@ -108,8 +108,8 @@ signal              dir  width       meaning
 ``win_wdata``       out  64 each
 ==================  ===  ==========  ==================================================================
 
-Group ``n >= 5`` is written only after ``n - 4`` searches of the row have
-ended. The loader moves to the next row after it has written all ``C+4``
+Group ``n >= 6`` is written only after ``n - 5`` searches of the row have
+ended. Groups 0 to 5 need none. The loader moves to the next row after it has written all ``C+4``
 groups of its row and ``C`` searches of the row have ended. A search of block
 ``c`` may start when ``groups_ready >= min(c+5, C+4)``.
 
