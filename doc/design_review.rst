@@ -71,7 +71,7 @@ and the flow's checks.
      - The core copies the configuration at START and holds it for the
        frame. Each reset reaches the other domain through its own
        synchronizer.
-     - Run ``resets``: each reset alone with non-default settings, then a
+     - Run ``config``: each reset alone with non-default settings, then a
        frame against the model.
    * - L5
      - The patch latency bound and its cost were not derived.
@@ -100,7 +100,7 @@ and the flow's checks.
        the frame's configuration.
      - serious
      - START loads a shadow set, frozen until the acknowledge returns.
-     - Run ``resets``: START followed by a REFS_VALID or CONF_THRESHOLD
+     - Run ``config``: START followed by a REFS_VALID or CONF_THRESHOLD
        write, and by ``hresetn`` 0 to 4 cycles later.
    * - L9
      - A slave with registered inputs cannot answer IDLE with zero wait nor
