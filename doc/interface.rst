@@ -12,8 +12,12 @@ North edge, west to east
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The pins follow the DMA's order, LSB westmost, with each stream's ``valid`` and
-``ready`` beside its bus. Every stream input goes straight to a flop and every
-output comes straight from one. The clock is ``clk``.
+``ready`` beside its bus. The clock is ``clk``. Every data input goes straight
+to a flop, and every output comes straight from one. The handshake inputs (the
+``valid`` of an input stream and the ``ready`` of an output stream) reach their
+flops through the stream's accept and FIFO pointer logic only, because a
+registered ``ready`` cannot tell the output flops in time that a beat has
+left.
 
 ======================  =========  =====  ===========  ==============================================
 port                    direction  width  budget (ps)  meaning
