@@ -172,7 +172,8 @@ A candidate is masked when its 8x8 block leaves the white plane, that is unless
 ``0 <= Xp + vx``, ``Xp + vx + 7 <= PW - 1``, ``0 <= Yp + vy`` and
 ``Yp + vy + 7 <= PH - 1``. After the centre clamp below, only candidates in the
 first and last block rows are ever masked in ``y``, and none in ``x`` while
-``C >= 2``. The clamp also keeps every candidate within the vector range and
+``C >= 2``, apart from the lane ``dx = +8``, which is always masked and may
+read outside the plane at the east edge. The clamp also keeps every candidate within the vector range and
 within the window, so no other mask is needed.
 
 Best candidate and ties
