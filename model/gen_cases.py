@@ -299,6 +299,53 @@ def case_thresholds():
     return Case("thresholds", config, cur, refs, {"west": west_layout, "row": row_layout})
 
 
+def plane_raw(rng, plane):
+    # Split each plane sample into two white samples that keep it exactly
+    raw = rng.integers(0, 4096, size=(2 * plane.shape[0], 2 * plane.shape[1]))
+    jitter = rng.integers(-8, 9, size=plane.shape)
+    raw[0::2, 0::2] = 16 * plane + jitter
+    raw[1::2, 1::2] = 16 * plane - jitter
+    return raw
+
+
+def move_block(ref, cur, row, abscol, vector, offset=0):
+    top, left = 16 * row, 16 * abscol
+    vx, vy = vector
+    area = cur[top:top + 16, left:left + 16].copy()
+    area[0::2, 0::2] += 16 * offset
+    area[1::2, 1::2] += 16 * offset
+    ref[top + 2 * vy:top + 2 * vy + 16, left + 2 * vx:left + 2 * vx + 16] = area
+
+
+def set_plane(raw, top, left, plane):
+    rows, cols = plane.shape
+    raw[2 * top:2 * (top + rows):2, 2 * left:2 * (left + cols):2] = 16 * plane
+    raw[2 * top + 1:2 * (top + rows):2, 2 * left + 1:2 * (left + cols):2] = 16 * plane
+
+
+def case_blend_tie():
+    config = model.FrameConfig(2, 2, (2, 2))
+    rng = np.random.default_rng(111)
+    shape = (config.plane_height, config.plane_width)
+    cur = np.array([plane_raw(rng, rng.integers(40, 216, shape)) for _ in range(2)])
+    refs = np.array([[plane_raw(rng, rng.integers(1, 256, shape)) for _ in range(model.NUM_REFS)]
+                     for _ in range(2)])
+
+    # Blend camera 0, stripe 0, reference 0 into a centre that sits just above a rounding step.
+    # L = (0, 0) with confidence 228, from a white offset of 27, and A = (6, 0) give
+    # 228*0 + 28*6 + 128 = 296, so the centre is 1 and the block's (8, 0) is on the window edge.
+    layout = [(0, 0, (0, 0), 0), (0, 1, (6, 0), 0), (1, 0, (0, 0), 27), (1, 1, (8, 0), 0)]
+    for row, abscol, vector, offset in layout:
+        move_block(refs[0][0], cur[0], row, abscol, vector, offset)
+
+    # Give camera 1's first block of stripe 1 horizontal stripes that reference 0 holds nine
+    # samples wide, so (1, 3) and (2, 3) tie on SAD and their |vx| + |vy| are 4 and 5
+    levels = np.array([40, 200, 90, 160, 60, 220, 120, 180])
+    set_plane(cur[1], 0, 16, np.repeat(levels[:, None], 8, axis=1))
+    set_plane(refs[1][0], 3, 17, np.repeat(levels[:, None], 9, axis=1))
+    return Case("blend_tie", config, cur, refs, {"layout": layout, "levels": levels})
+
+
 CASES = {
     "workload": case_workload,
     "vectors": case_vectors,
@@ -310,6 +357,7 @@ CASES = {
     "flat_then_texture": case_flat_then_texture,
     "ghost": case_ghost,
     "thresholds": case_thresholds,
+    "blend_tie": case_blend_tie,
 }
 
 
@@ -396,6 +444,39 @@ def check_thresholds(case, outputs):
     return problems
 
 
+def check_blend_tie(case, outputs):
+    problems = []
+    config = case.config
+    traces = {(t.block.stripe, t.block.row, t.block.camera, t.block.col): t for t in outputs.trace}
+
+    # Check the blend of camera 0, row 1, column 1 against the rounding step below it
+    left = traces[(0, 1, 0, 0)].results[0]
+    above = traces[(0, 0, 0, 1)].results[0]
+    target = traces[(0, 1, 0, 1)]
+    weight = target.blend_weights[0]
+    total = weight * left.vx + (256 - weight) * above.vx + 128
+    cx = target.centres[0][0]
+    print("  blend of (%d, %d) conf %d and (%d, %d): sum %d, centre %d, vector %d"
+          % (left.vx, left.vy, left.conf, above.vx, above.vy, total, cx, target.results[0].vx))
+    if weight != left.conf or total % 256 >= 64:
+        problems.append("the blend sum %d is not within 64 above a rounding step" % total)
+    if target.results[0].vx != cx + 7:
+        problems.append("the blended block's vector is not on the east edge of its window")
+
+    # Check that the tie rule alone separates (1, 3) from (2, 3)
+    tile = model.load_tile(case.cur[1], config, config.cols, 0)
+    plane = white_planes(case.refs)[1][0]
+    white = model.white_block(tile)
+    xp = 8 * config.cols
+    sads = [model.block_sad(white, plane, xp + vx, 3) for vx in (1, 2)]
+    found = traces[(1, 0, 1, 0)].results[0]
+    print("  tie block: SAD %d at (1, 3) and %d at (2, 3), best (%d, %d) SAD %d"
+          % (sads[0], sads[1], found.vx, found.vy, found.sad))
+    if sads[0] != sads[1] or (found.vx, found.vy, found.sad) != (1, 3, sads[0]):
+        problems.append("the tie block does not tie at (1, 3) and (2, 3)")
+    return problems
+
+
 CASE_CHECKS = {
     "flat_then_texture": check_flat_then_texture,
     "edges_shift": check_edges_shift,
@@ -403,6 +484,7 @@ CASE_CHECKS = {
     "vectors": check_vectors,
     "ghost": check_ghost,
     "thresholds": check_thresholds,
+    "blend_tie": check_blend_tie,
 }
 
 
