@@ -522,8 +522,10 @@ Scan and clock gating
 Every flop is a scan flop, stitched by location after the first global
 placement. Chains stay within one clock domain, and none ends on a
 synchronizer's first stage. There are 16 chains: 15 in the ``clk`` domain and
-one in the ``hclk`` domain. Clock gates are ICGs with their test enable on
-``scan_en``.
+one in the ``hclk`` domain. With the 8,835 flops of the synthesized netlist
+the ``clk`` chains hold 578 or 579 flops each and the ``hclk`` chain 162, so a
+full shift at 100 MHz takes about 5.8 us. Clock gates are ICGs with their test
+enable on ``scan_en``.
 
 Floorplan
 ---------
@@ -548,4 +550,26 @@ the port flops. North pins are on M5 and west pins on M4 and M6. Signals use M1
 to M7. The power grid is M1/M2 followpins with M8 and M9 straps, and the clock
 trunk runs on M6 and M7.
 
-The core size is derived from the synthesized netlist, see ``runs/``.
+Main sizes
+~~~~~~~~~~
+
+The core is sized from the synthesized netlist. Its 6,902 um2 of standard
+cells (every flop counted at its scan twin's area) grow by about 14% through
+placement repair, the clock tree and the SRAM hold cells, to about
+7,870 um2. With 6,320 um2 of macros, 52% utilization needs a core of about
+27,290 um2. At 1.6:1 with a margin of 2.16 um (eight rows) on every side, and
+snapped to rows and sites, this gives:
+
+============  ===========================
+figure        value
+============  ===========================
+core          210.384 x 129.870 um
+die           214.704 x 134.190 um
+rows          481 rows of 3,896 sites
+north strip   10.8 um of rows above the macros
+macro halo    2 um
+============  ===========================
+
+The north edge is 214.7 um long for 670 pins, a pitch of about 0.3 um on M5.
+The tallest macros (the 256x128 buffers, 84 um) leave about 35 um of rows
+below them for the logic between the macro columns.
