@@ -82,21 +82,8 @@ reason = "the layout flow swaps every flop for its scan twin and stitches the ch
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_rst_sync.stage1", "u_cdc.u_core_reset_sync.stage1"]
 modes = ["func"]
-reason = "rst_n is asynchronous at the pin and enters each domain through its own rmsc_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["func"]
-reason = "synthesis builds the test bypass of rst_core_n as a mux with a consensus term, so rst_n stays wired to the core reset although test_mode = 0 passes no change of it"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the core reset synchronizer so that the tester controls the reset"
+reason = "rst_n is asynchronous at the pin and enters each domain through its own rmsc_sync; the test bypass is cut by test_mode = 0"
 
 [[crossing]]
 scheme = "synchroniser"
