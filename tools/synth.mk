@@ -27,11 +27,20 @@ EQ_LIBERTY = [$(subst $(SYNTH_SPACE),$(SYNTH_COMMA) ,$(foreach library,$(SYNTH_L
 grade: $(GRADE_FILE)
 
 $(GRADE_FILE): flow/grade.tcl
+	mkdir -p $(@D)
 	tclsh flow/grade.tcl $@ $(KIT_LIB_DIR)
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) constraints/rmsc_ports.tcl $(GRADE_FILE) tools/synth.tcl
+# Redo synthesis only when the content of its inputs changes, not their dates.
+SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SDC) constraints/rmsc_ports.tcl $(GRADE_FILE) tools/synth.tcl
+
+$(SYNTH_DIR)/synth.inputs: $(SYNTH_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(SYNTH_INPUTS) && echo "NUM_REFS=$(NUM_REFS) $$(gatesyn --version 2>&1 | head -1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of synthesis changed"; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 	@test -n "$(filter %/rmsc.v,$(RTL_FILES))" || { echo "synth: no rmsc.v among the RTL files"; exit 1; }
 	@test $(words $(SYNTH_LIBS)) -eq 18 || { echo "synth: found $(words $(SYNTH_LIBS)) of 18 Liberty files in $(KIT_LIB_DIR)"; exit 1; }
 	rm -rf $(SYNTH_DIR)/stages $@

@@ -33,7 +33,7 @@ read_rtl -top rmsc -parameter NUM_REFS=$env(NUM_REFS) $env(RTL_FILES)
 # Keep the test bypass of the core reset on nets of its own. Merged into the
 # flops' reset logic, its consensus term leaves rst_n wired to every clk flop,
 # which case analysis on test_mode cannot cut.
-set_dont_touch [get_nets {rst_port_n rst_core_n}]
+set_dont_touch [get_nets {rst_port_n rst_core_n rst_test_n rst_port_func_n rst_core_func_n}]
 
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff -read_dir [file dirname [file normalize $env(GRADE_FILE)]] $env(SYNTH_SDC)
