@@ -20,26 +20,36 @@ EARLY_OUT ?= build/signoff/rmsc-early
 SIGNOFF_CONFIG ?= signoff/rmsc.toml
 SIGNOFF_JOBS ?= 4
 IMAGE ?= doc/layout.png
+FINAL_DIR ?= build/final
+SIGNOFF_OUT ?= build/signoff/rmsc
+SLACK_OUT ?= build/so-slack
+KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 RUN_PNR = NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) RESULTS=$(PNR_DIR) RMSC_GRADE=$(abspath $(GRADE_FILE)) \
 	FLOW_HOOKS=$(PNR_HOOKS) $(PNR)
+RUN_LATE = NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) RESULTS=$(PNR_DIR) RMSC_GRADE=$(abspath $(GRADE_FILE)) \
+	FLOW_HOOKS=$(PNR_HOOKS) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(PNR_LATE_THREADS) FINAL_DIR=$(FINAL_DIR) $(PNR_LATE)
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/checks.tcl tools/pnr.mk $(wildcard $(PNR_HOOKS)/*.tcl) $(SDC_FILE) \
 	$(wildcard constraints/*.tcl) $(GRADE_FILE)
 FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
 	flow/pdn.tcl flow/scan_swap.tcl flow/port_flops.tcl flow/north_pins.txt
 PLACE_INPUTS := $(PNR_DIR)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
+CTS_INPUTS := $(PNR_DIR)/placed.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/corners.tcl flow/cts.tcl
+ROUTE_INPUTS := $(PNR_DIR)/cts.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/corners.tcl flow/route.tcl
+FINISH_INPUTS := $(PNR_DIR)/routed.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/corners.tcl flow/finish.tcl
 
 FORCE:
 
-.PHONY: FORCE floorplan place check-constraints check-floorplan check-floorplan-selftest image early ci \
-	north-pins cts route gds signoff
+.PHONY: FORCE function equivalence-placed floorplan place check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest image early ci \
+	north-pins cts route finish gds views check-trunk check-trunk-selftest check-utilization check-scan \
+	check-scan-selftest signoff signoff-slack
 
 # Rewrite a stage's stamp only when the hash of its inputs or of the tool's command changes,
 # so that a new date alone redoes nothing.
 define hash_inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) && echo "$(PNR) $(PNR_VERSION)"; } > $@.new
+	@{ sha256sum $(1) && echo "$(or $(2),$(PNR)) $(PNR_VERSION)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(basename $(@F)) changed"; fi
 endef
 
@@ -48,6 +58,15 @@ $(PNR_DIR)/floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE
 
 $(PNR_DIR)/place.inputs: $(PLACE_INPUTS) FORCE
 	$(call hash_inputs,$(PLACE_INPUTS))
+
+$(PNR_DIR)/cts.inputs: $(CTS_INPUTS) FORCE
+	$(call hash_inputs,$(CTS_INPUTS),$(PNR_LATE))
+
+$(PNR_DIR)/route.inputs: $(ROUTE_INPUTS) FORCE
+	$(call hash_inputs,$(ROUTE_INPUTS),$(PNR_LATE))
+
+$(PNR_DIR)/finish.inputs: $(FINISH_INPUTS) FORCE
+	$(call hash_inputs,$(FINISH_INPUTS),$(PNR_LATE))
 
 # floorplan, grid, taps and scan flops
 floorplan: $(PNR_DIR)/floorplan.odb
@@ -72,6 +91,18 @@ check-constraints: $(PNR_DIR)/placed.odb
 	@echo "check: $(PNR_DIR)/placed.odb against $(SDC_FILE), log $(PNR_DIR)/check.log"
 	@$(RUN_PNR) flow/check.tcl > $(PNR_DIR)/check.log 2>&1 || { tail -40 $(PNR_DIR)/check.log; exit 1; }
 	@grep -h "^check:" $(PNR_DIR)/check.log
+
+# The check must fail when one input loses its port delay.
+check-constraints-selftest: $(PNR_DIR)/placed.odb
+	@mkdir -p $(PNR_DIR)/selftest
+	cp $(SDC_FILE) $(PNR_DIR)/selftest/rmsc_func.sdc
+	sed 's/tile_data tile_valid refw_data/tile_data refw_data/' constraints/rmsc_ports.tcl > $(PNR_DIR)/selftest/rmsc_ports.tcl
+	@if NETLIST=$(NETLIST) SDC_FILE=$(PNR_DIR)/selftest/rmsc_func.sdc RESULTS=$(PNR_DIR) RMSC_GRADE=$(abspath $(GRADE_FILE)) \
+		FLOW_HOOKS=$(PNR_HOOKS) $(PNR) flow/check.tcl > $(PNR_DIR)/selftest/check_constraints.log 2>&1; \
+	then echo "selftest: the constraint check passed an input without a delay"; exit 1; fi
+	@grep -q "^  tile_valid" $(PNR_DIR)/selftest/check_constraints.log || \
+		{ tail -5 $(PNR_DIR)/selftest/check_constraints.log; echo "selftest: the check failed for another reason"; exit 1; }
+	@echo "selftest: the constraint check failed on tile_valid without a delay, as it must"
 
 # floorplan and scan targets on the placed design, and a pin order file that its generator still writes
 check-floorplan: $(PNR_DIR)/placed.def
@@ -107,10 +138,128 @@ image: $(PNR_DIR)/placed.def
 early: $(PNR_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/placed.def --out $(EARLY_OUT) -j $(SIGNOFF_JOBS)
 
-ci: synth place check-constraints check-floorplan check-floorplan-selftest
-	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/placed.v
-	$(MAKE) early
+# lock, design, bench and mutants on the RTL
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/rmsc-function -j $(SIGNOFF_JOBS)
 
-# later stages
-cts route gds signoff:
-	@echo "make: $@ is not in the flow yet"; exit 1
+equivalence-placed: $(PNR_DIR)/placed.v
+	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/placed.v
+
+ci: function synth place check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest \
+	equivalence-placed early
+
+# clock tree, timing and hold repair
+cts: $(PNR_DIR)/cts.odb
+
+$(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.inputs
+	@echo "cts: $(PNR_DIR)/placed.odb, log $(PNR_DIR)/cts.log"
+	@$(RUN_LATE) flow/cts.tcl > $(PNR_DIR)/cts.log 2>&1 || { tail -20 $(PNR_DIR)/cts.log; exit 1; }
+	@grep -h "^cts: [0-9]\|^cts: hold\|^cts: setup\|^check:" $(PNR_DIR)/cts.log
+
+# global routing, its checks, detailed routing
+route: $(PNR_DIR)/routed.odb
+
+$(PNR_DIR)/routed.odb: $(PNR_DIR)/route.inputs
+	@echo "route: $(PNR_DIR)/cts.odb, log $(PNR_DIR)/route.log"
+	@$(RUN_LATE) flow/route.tcl > $(PNR_DIR)/route.log 2>&1 || { grep -h "^groute" $(PNR_DIR)/route.log; tail -20 $(PNR_DIR)/route.log; exit 1; }
+	@grep -h "^groute\|^route:\|^check:" $(PNR_DIR)/route.log
+
+# Stages write these beside their database, so make must look at them again afterwards.
+$(PNR_DIR)/routed.def: $(PNR_DIR)/routed.odb
+	@test -f $@
+
+# fill, final checks, extraction and the netlist, DEF, SPEF and SDC
+finish: $(PNR_DIR)/final.odb
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/finish.inputs
+	@echo "finish: $(PNR_DIR)/routed.odb into $(FINAL_DIR), log $(PNR_DIR)/finish.log"
+	@$(RUN_LATE) flow/finish.tcl > $(PNR_DIR)/finish.log 2>&1 || { tail -20 $(PNR_DIR)/finish.log; exit 1; }
+	@grep -h "^finish:\|^final:\|^check:" $(PNR_DIR)/finish.log
+
+$(PNR_DIR)/final.def $(FINAL_DIR)/rmsc.def $(FINAL_DIR)/rmsc.v $(FINAL_DIR)/rmsc.spef $(FINAL_DIR)/rmsc.sdc: $(PNR_DIR)/final.odb
+	@test -f $@
+
+# GDS merged from the kit's cell layouts; the SRAM abstracts have none
+GDS_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(KIT_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fake.*
+
+gds: $(PNR_DIR)/final.gds
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py
+	@echo "gds: $(PNR_DIR)/final.def, log $(PNR_DIR)/gds.log"
+	@klayout -zz -r flow/gds.py -rd def_file=$(PNR_DIR)/final.def -rd out=$@ -rd tech=$(KIT_DIR)/KLayout/asap7.lyt \
+		-rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+		> $(PNR_DIR)/gds.log 2>&1 || { tail -20 $(PNR_DIR)/gds.log; rm -f $@; exit 1; }
+	@grep -h "^gds:" $(PNR_DIR)/gds.log
+
+# Timing views, one corner a session, from constraints without the driving cell, which
+# would add its delay to every arc of the model.
+VIEW_DIR := $(PNR_DIR)/views
+VIEW_CORNERS := ss tt ff
+role_ss := slow
+role_tt := typical
+role_ff := fast
+
+$(FINAL_DIR)/rmsc.gds: $(PNR_DIR)/final.gds
+	cp $< $@
+
+views: $(FINAL_DIR)/rmsc.gds $(FINAL_DIR)/rmsc.lef $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/rmsc_$(corner).lib) \
+	$(FINAL_DIR)/rmsc.v $(FINAL_DIR)/rmsc.spef $(FINAL_DIR)/rmsc.sdc
+	@ls -l $^
+
+$(VIEW_DIR)/$(notdir $(SDC_FILE)): $(SDC_FILE) $(wildcard constraints/*.tcl)
+	@mkdir -p $(VIEW_DIR)
+	cp $(SDC_FILE) $@
+	sed '/set_driving_cell/d' constraints/rmsc_ports.tcl > $(VIEW_DIR)/rmsc_ports.tcl
+
+$(FINAL_DIR)/rmsc_%.lib: $(PNR_DIR)/final.odb flow/views.tcl $(VIEW_DIR)/$(notdir $(SDC_FILE))
+	@echo "views: corner $*, log $(PNR_DIR)/views_$*.log"
+	@CORNER=$(shell echo $* | tr a-z A-Z) SIGNOFF_ROLE=$(role_$*) SDC_FILE=$(VIEW_DIR)/$(notdir $(SDC_FILE)) \
+		RESULTS=$(PNR_DIR) RMSC_GRADE=$(abspath $(GRADE_FILE)) THREADS=$(PNR_LATE_THREADS) FINAL_DIR=$(FINAL_DIR) \
+		$(PNR_LATE) flow/views.tcl > $(PNR_DIR)/views_$*.log 2>&1 || { tail -20 $(PNR_DIR)/views_$*.log; exit 1; }
+	@grep -h "^views:" $(PNR_DIR)/views_$*.log
+
+$(FINAL_DIR)/rmsc.lef: $(FINAL_DIR)/rmsc_ss.lib
+
+# clock trunk layers of the routed design
+check-trunk: $(PNR_DIR)/routed.def
+	python3 scripts/trunk_layers.py $(PNR_DIR)/routed.def
+
+# The check must fail on a copy whose trunk runs on M4 and M5.
+check-trunk-selftest: $(PNR_DIR)/routed.def
+	@mkdir -p $(PNR_DIR)/selftest
+	python3 scripts/trunk_layers.py $(PNR_DIR)/routed.def --damage $(PNR_DIR)/selftest/trunk.def
+	@if python3 scripts/trunk_layers.py $(PNR_DIR)/selftest/trunk.def > $(PNR_DIR)/selftest/trunk.log 2>&1; \
+	then cat $(PNR_DIR)/selftest/trunk.log; echo "selftest: the trunk check passed a trunk on M4 and M5"; exit 1; fi
+	@grep "^FAIL" $(PNR_DIR)/selftest/trunk.log
+	@echo "selftest: the trunk check failed the moved trunk, as it must"
+
+# routed utilization, without fill and decap
+check-utilization: $(PNR_DIR)/final.def
+	python3 scripts/utilization.py $(PNR_DIR)/final.def
+
+# shift a pattern through every scan chain of the routed netlist
+check-scan: $(FINAL_DIR)/rmsc.v
+	python3 scripts/scan_shift.py $(FINAL_DIR)/rmsc.v --chains $(PNR_DIR)/reports/scan_chains.txt \
+		--work $(PNR_DIR)/scan --simulator "$(SCAN_SIM)"
+
+# The shift must fail on a netlist with two scan inputs swapped.
+check-scan-selftest: $(FINAL_DIR)/rmsc.v
+	@mkdir -p $(PNR_DIR)/selftest
+	python3 scripts/scan_shift.py $(FINAL_DIR)/rmsc.v --damage $(PNR_DIR)/selftest/scan.v
+	@if python3 scripts/scan_shift.py $(PNR_DIR)/selftest/scan.v --chains $(PNR_DIR)/reports/scan_chains.txt \
+		--work $(PNR_DIR)/selftest/scan --simulator "$(SCAN_SIM)" > $(PNR_DIR)/selftest/scan.log 2>&1; \
+	then cat $(PNR_DIR)/selftest/scan.log; echo "selftest: the shift passed a broken chain"; exit 1; fi
+	@grep "^FAIL" $(PNR_DIR)/selftest/scan.log
+	@echo "selftest: the shift failed the broken chain, as it must"
+
+# The whole sign-off takes about 20 minutes and 36 GB, so run one at a time. Between
+# layouts, signoff-slack runs only the timing and electrical checks.
+signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+
+signoff-slack: $(PNR_DIR)/final.def $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(SLACK_OUT)

@@ -46,7 +46,10 @@ The block's static IR drop limit is 3% of the supply on each rail. It is
 analysed with the supply fed from the SoC's bump array over the block, which
 these notes state as an integration assumption: one bump per rail every
 50 um in both directions, each feeding the block's M9 straps under a 16 um
-pad. One feed point per rail for the whole block would drop 2 to 7%. The SoC's
+pad. Measured from the die's lower-left corner, the VDD bumps sit at
+(25 + 50i, 25 + 50j) um and the VSS bumps at (50 + 50i, 25 + 50j) um, twelve
+of each over the 214.7 x 134.2 um die. ``scripts/bump_sources.py`` turns them
+into the feed points of the sign-off configuration. One feed point per rail for the whole block would drop 2 to 7%. The SoC's
 bump map must provide at least this array over the block, and the SoC's own
 drop down to the bumps comes on top of the block's.
 

@@ -13,10 +13,32 @@ foreach vt $cell_vts {
 }
 set_thread_count $::env(THREADS)
 
-# name the slow and fast scenes once the constraints are read
+# Read both modes, so that repairs also see the scan paths that only mode shift times.
+proc read_modes {} {
+  foreach {mode sdc} [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC)] {
+    utl::teeStringBegin
+    read_sdc -mode $mode $sdc
+    set log [utl::teeStringEnd]
+    if {[regexp -line {^.*(not found|does nothing).*$} $log line]} {
+      error "constraint of mode $mode matches nothing: $line"
+    }
+  }
+}
+
+# a slow and a fast scene for each mode
 proc define_corner_scenes {} {
-  define_scene slow -liberty $::slow_libraries
-  define_scene fast -liberty [concat $::fast_libraries $::macro_masters]
+  foreach mode {func shift} suffix {{} _shift} {
+    define_scene slow$suffix -mode $mode -liberty $::slow_libraries
+    define_scene fast$suffix -mode $mode -liberty [concat $::fast_libraries $::macro_masters]
+  }
+}
+
+# time both modes on the built tree
+proc propagate_clocks {} {
+  foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # cells and area without taps, fill and decap

@@ -4,8 +4,29 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/corners.tcl
 read_db $results/placed.odb
 set_wire_values
-read_constraints
+read_modes
 define_corner_scenes
+
+# buffer the ports, which sign-off wants between a pin and its logic
+run_hook pre_cts
+buffer_ports -inputs -outputs
+set block [ord::get_db_block]
+set clock_ports {clk hclk}
+
+# Buffer the inputs that buffer_ports leaves out (rst_n, which has no input delay).
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0 ||
+      ([llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]])} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell BUFx3_ASAP7_75t_SL -buffer_name port_buffer -net_name port_net
+  puts "cts: [$bterm getName] buffered"
+}
 
 # keep the trunk on M6 and M7
 set_routing_layers -signal [join $signal_layers -] -clock M6-M7
@@ -15,7 +36,6 @@ set_wire_rc -clock -layers {M6 M7}
 # macro tree of their own and clock them well before the flops that feed them. The gates
 # stay on the register tree as sinks. Each will drive an SRAM pin alone, so give it the
 # strongest gate, which keeps the slew under 60 ps, and place it at the pin.
-set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set macro_clocks {}
 foreach inst [$block getInsts] {
@@ -57,10 +77,21 @@ foreach pair $macro_clocks {
 
 # Source the constraints again so that the port budgets count from the mean clock arrival.
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+read_modes
+propagate_clocks
 estimate_parasitics -placement
 report_clock_skew -digits 1
+
+# Repair slew on the scan enable and test mode trees too, which case analysis keeps constant
+# in both modes but sign-off still holds to the slew limit. Estimates read these long nets
+# about 20% faster than extraction, so keep a margin, and read the constants back afterwards.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+repair_design -case_ports -slew_margin 25
+read_modes
+propagate_clocks
 
 # repair setup, then hold with the delay cells freed
 repair_timing -setup -setup_margin 10
@@ -69,19 +100,28 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 5
-set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}
-detailed_placement
-check_placement -verbose
-
-# count hold cells in front of SRAM inputs
+repair_timing -hold -hold_margin 2
 set hold_cells [dict create]
-set sram_cells [dict create]
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
     dict set hold_cells [$inst getName] [[$inst getMaster] getName]
   }
 }
+
+# Give spare setup slack back as area, since the floorplan leaves about one point for the tree and hold cells.
+repair_timing -recover_power 100
+repair_timing -hold -hold_missed_only
+set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}
+detailed_placement
+check_placement -verbose
+
+# count the hold cells that are left in front of SRAM inputs
+foreach name [dict keys $hold_cells] {
+  if {[$block findInst $name] eq "NULL"} {
+    dict unset hold_cells $name
+  }
+}
+set sram_cells [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue

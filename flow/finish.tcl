@@ -5,9 +5,9 @@ source $flow_dir/corners.tcl
 read_db $results/routed.odb
 set_wire_values
 set ::clock_tree_built 1
-read_constraints
+read_modes
 define_corner_scenes
-set_propagated_clock [all_clocks]
+propagate_clocks
 set final $::env(FINAL_DIR)
 file mkdir $final
 
@@ -49,4 +49,15 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final/rmsc.spef
 read_spef $final/rmsc.spef
 report_stage final
+
+# Check slew on the constant scan enable and test mode trees as well, as sign-off does.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+report_check_types -max_slew -violators -digits 1 > $results/reports/final_slew.txt
+set report [open $results/reports/final_slew.txt]
+set over [regexp -all {VIOLATED} [read $report]]
+close $report
+puts "finish: $over pins over the slew limit with scan_en and test_mode free"
 puts "finish: saved $results/final.odb and the hand-off files in $final"

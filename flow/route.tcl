@@ -5,9 +5,9 @@ source $flow_dir/corners.tcl
 read_db $results/cts.odb
 set_wire_values
 set ::clock_tree_built 1
-read_constraints
+read_modes
 define_corner_scenes
-set_propagated_clock [all_clocks]
+propagate_clocks
 
 # signals on M2 to M7 with pins on M1, the clock trunk on M6 and M7
 set_routing_layers -signal [join $signal_layers -] -clock M6-M7
@@ -44,11 +44,22 @@ if {$setup_wns < -20.0} {
   error [format "groute: setup misses by %.1f ps" [expr {-$setup_wns}]]
 }
 
-# repair what the global routes show
-set block [ord::get_db_block]
-repair_timing -setup -setup_margin 5
+# Repair slew on the constant scan enable and test mode trees again on the global routes.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+repair_design -case_ports -slew_margin 25
+read_modes
+propagate_clocks
+
+# Repair only what the global routes break. Setup repair with slack in hand swaps cells to
+# faster flavours and costs about 900 hold cells, while extraction gains 15 to 20 ps here.
+if {$setup_wns < 0.0} {
+  repair_timing -setup
+}
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 4 -hold_missed_only
 set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}
 detailed_placement
 check_placement -verbose
@@ -60,6 +71,7 @@ report_stage groute_repaired
 # The grid puts a single-cut stack from the rails to M9 on every rail crossing, and where an M8
 # strap lies on the same rail its own M8-M9 via array lands on the stack's V8 cut, which breaks
 # V8 spacing. Drop those stack cuts, since the array joins M8 and M9 there anyway.
+set block [ord::get_db_block]
 set dropped 0
 foreach net {VDD VSS} {
   set arrays {}

@@ -122,3 +122,12 @@ names = ["ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]",
          "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
          "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "no register has a writable field in bits 15 to 8 or 31 to 24"
+
+# IR feed points: the SoC bump array over the block (one bump per rail every
+# 50 um, the M9 straps under each 16 um pad), as the integration notes state
+[power]
+# written by scripts/bump_sources.py from the routed DEF (214.704 x 134.190 um die)
+# VDD: 12 bumps, 18 strap points
+sources.VDD = [["M9", 23.160, 25.000], ["M9", 71.160, 25.000], ["M9", 131.160, 25.000], ["M9", 119.160, 25.000], ["M9", 179.160, 25.000], ["M9", 167.160, 25.000], ["M9", 23.160, 75.000], ["M9", 71.160, 75.000], ["M9", 131.160, 75.000], ["M9", 119.160, 75.000], ["M9", 179.160, 75.000], ["M9", 167.160, 75.000], ["M9", 23.160, 125.000], ["M9", 71.160, 125.000], ["M9", 131.160, 125.000], ["M9", 119.160, 125.000], ["M9", 179.160, 125.000], ["M9", 167.160, 125.000]]
+# VSS: 12 bumps, 12 strap points
+sources.VSS = [["M9", 53.160, 25.000], ["M9", 101.160, 25.000], ["M9", 149.160, 25.000], ["M9", 197.160, 25.000], ["M9", 53.160, 75.000], ["M9", 101.160, 75.000], ["M9", 149.160, 75.000], ["M9", 197.160, 75.000], ["M9", 53.160, 125.000], ["M9", 101.160, 125.000], ["M9", 149.160, 125.000], ["M9", 197.160, 125.000]]
