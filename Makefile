@@ -41,7 +41,7 @@ FINISH_INPUTS := $(PNR_DIR)/routed.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/corners.
 
 FORCE:
 
-.PHONY: FORCE function equivalence-placed floorplan place check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest image early ci \
+.PHONY: FORCE function fourstate fourstate-selftest own-checks equivalence-placed floorplan place check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest image early ci \
 	north-pins cts route finish gds views check-trunk check-trunk-selftest check-utilization check-scan \
 	check-scan-selftest signoff signoff-slack
 
@@ -145,7 +145,7 @@ function:
 equivalence-placed: $(PNR_DIR)/placed.v
 	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/placed.v
 
-ci: function synth place check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest \
+ci: function fourstate synth place check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest \
 	equivalence-placed early
 
 # clock tree, timing and hold repair
@@ -258,8 +258,20 @@ check-scan-selftest: $(FINAL_DIR)/rmsc.v
 
 # The whole sign-off takes about 20 minutes and 36 GB, so run one at a time. Between
 # layouts, signoff-slack runs only the timing and electrical checks.
+# four-state reset check of the RTL, and its self-test on a copy without one reset
+fourstate:
+	bash scripts/fourstate.sh
+
+fourstate-selftest:
+	bash scripts/fourstate.sh --selftest
+
+# the project's own checks of the routed design, beside the sign-off command
+own-checks: check-floorplan check-trunk check-trunk-selftest check-utilization check-scan check-scan-selftest \
+	fourstate fourstate-selftest slvt
+
 signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(SYNTH_NETLIST)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); status=$$?; \
+	$(MAKE) -k own-checks || status=1; exit $$status
 
 signoff-slack: $(PNR_DIR)/final.def $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(SLACK_OUT)
