@@ -41,7 +41,7 @@ FINISH_INPUTS := $(PNR_DIR)/routed.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/corners.
 
 FORCE:
 
-.PHONY: FORCE function fourstate fourstate-selftest own-checks equivalence-placed floorplan place check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest image early ci \
+.PHONY: FORCE function startup-cost grade-derates grade-derates-selftest fourstate fourstate-selftest own-checks equivalence-placed floorplan place check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest image early ci \
 	north-pins cts route finish gds views check-trunk check-trunk-selftest check-utilization check-scan \
 	check-scan-selftest signoff signoff-slack
 
@@ -140,12 +140,12 @@ early: $(PNR_DIR)/placed.def
 
 # lock, design, bench and mutants on the RTL
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/rmsc-function -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/rmsc-function -j $(SIGNOFF_JOBS)
 
 equivalence-placed: $(PNR_DIR)/placed.v
 	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/placed.v
 
-ci: function fourstate synth place check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest \
+ci: function startup-cost fourstate grade-derates grade-derates-selftest synth place check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest \
 	equivalence-placed early
 
 # clock tree, timing and hold repair
@@ -265,9 +265,27 @@ fourstate:
 fourstate-selftest:
 	bash scripts/fourstate.sh --selftest
 
+# grade derates as each corner's session sources them, and a self-test on a grade without the aging
+grade-derates: $(GRADE_FILE)
+	tclsh scripts/grade_derates.tcl $(GRADE_FILE)
+
+grade-derates-selftest: $(GRADE_FILE)
+	sed 's/-late -cell_delay 1.09$$/-late -cell_delay 1.05/' $(GRADE_FILE) > $(dir $(GRADE_FILE))selftest_grade.tcl
+	@if tclsh scripts/grade_derates.tcl $(dir $(GRADE_FILE))selftest_grade.tcl > $(dir $(GRADE_FILE))selftest.log; \
+	then echo "selftest: the derate check passed a grade without the aging derate"; exit 1; fi
+	@grep "FAIL" $(dir $(GRADE_FILE))selftest.log
+	@echo "selftest: the derate check failed the grade without the aging derate, as it must"
+
+# block-row start-up cost of the workload run against the 10% allowance
+STARTUP_REPORT ?= build/signoff/rmsc-function/report.json
+
+startup-cost:
+	python3 scripts/startup_cost.py $(STARTUP_REPORT)
+
 # the project's own checks of the routed design, beside the sign-off command
 own-checks: check-floorplan check-trunk check-trunk-selftest check-utilization check-scan check-scan-selftest \
-	fourstate fourstate-selftest slvt
+	fourstate fourstate-selftest slvt grade-derates grade-derates-selftest
+	$(MAKE) startup-cost STARTUP_REPORT=$(SIGNOFF_OUT)/report.json
 
 signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); status=$$?; \
