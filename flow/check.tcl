@@ -23,7 +23,7 @@ proc bounded_endpoints {net} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|HB)} $master]} {
+    if {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend found {*}[bounded_endpoints [$out getNet]]

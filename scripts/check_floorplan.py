@@ -412,7 +412,7 @@ def check(args):
                         following.append(("PIN", pin))
                     elif inst != "PIN" and inst in flops and pin == "SI":
                         following.append((inst, pin))
-                    elif inst != "PIN" and re.match(r"(BUF|INV|HB)", design["components"][inst]["master"]) \
+                    elif inst != "PIN" and re.match(r"(BUF|INV|HB|CKINV|CKBUF)", design["components"][inst]["master"]) \
                             and pin == "A":
                         frontier.append(inst_nets[inst]["Y"])
             if len(following) != 1:
