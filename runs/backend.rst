@@ -145,3 +145,27 @@ Open points
 - The timing views are written with the driving cell removed from the
   constraints, and ``write_timing_model`` leaves out path exceptions with
   ``-through`` or ``-to``. No top level has read them yet.
+
+Sign-off at the bump array (b12)
+--------------------------------
+
+The whole sign-off was run again on the layout of b11 with the IR analysis
+fed at the SoC bump array of the integration notes (``[power]`` sources in
+``signoff/rmsc.toml``, from ``scripts/bump_sources.py``) and with
+``--record``, which wrote ``runs/signoff.csv``. It ended SIGNOFF OPEN: 27
+checks pass and the IR check stands open.
+
+=========  ======================  ===================
+rail       fed over every strap    fed at the bumps
+=========  ======================  ===================
+VDD        2.7%                    8.9% (62 mV)
+VSS        2.7%                    7.9% (56 mV)
+=========  ======================  ===================
+
+The worst VDD drop lies at (84.3, 92.6) um, between bump rows, and the worst
+VSS drop at the window bank at (77.9, 51.1) um. Each pad covers one or two M9
+straps of its net, and the straps between them are fed through the M8 straps,
+which are 0.288 um wide and centred on their own rails so that they do not
+cover the other net's via stacks. The grid needs wider M8 straps with gaps
+for the stacks, or M9 straps under every pad position. That is the next
+layout work, and the item stands in ``signoff/pending``.
