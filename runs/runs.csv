@@ -21,3 +21,4 @@ b9,ca9e516,signoff,23.2,0.0,0.4,0,0,7993.9,60396,44764-cell netlist and the whol
 b10,ca9e516,route,18.5,0.0,1.5,0,4,8000.8,60769,rst_n buffered and port buffers kept; sign-off slack and electrical pass; utilization 52.86%
 b11,7ff1109,signoff,19.6,0.0,2.5,0,0,8018.5,60409,whole sign-off of the flow of b10 on the 44518-cell netlist with the bump array as IR sources: 27 checks pass; IR drop 8.85% on VDD and 7.95% on VSS against 3% and no runs/signoff.csv row
 b12,d42393d,signoff,19.6,0.0,2.5,0,0,8018.5,60409,whole sign-off with IR fed at the SoC bump array and --record: 27 checks pass; ir open at 8.9% VDD and 7.9% VSS; utilization 52.9%
+ci3,5aef657,place,34.7,0.0,-2.4,,,7844.7,58334,CI run in a clean clone: function checks, grade derates 30 of 30, start-up 1.27%, four-state 95 of 95, placement, floorplan and constraint checks, equivalence and early sign-off all pass

@@ -32,7 +32,7 @@ design is one flat level, so the sign-off timing is already flat timing.
 | steady-state cycles per 16x16 block | at most 256 | 256 | bench, b12 |
 | row start-up cost | within the 10% allowance | 1.27% of a 120-block row | ci3 |
 | cells | about 50,000 | 44,518 synthesized, 60,409 placed | b12 |
-| SLVT share | at most 32% | 7.4% | synthesis of 7ff1109 |
+| SLVT share | at most 32% | 7.4% (synthesized netlist) | ci3 |
 | outline | 1.6:1, long edge north | 214.704 x 134.190 um die, 210.384 x 129.870 um core | b12 |
 | utilization, routed | 52% within one point | 52.9% | b12 |
 | clock transition / data transition | 60 ps / 120 ps | 32.5 ps at TT; no pin over either limit | b12 |
