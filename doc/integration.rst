@@ -18,7 +18,8 @@ Clocks and resets
 -----------------
 
 ``clk`` (909 ps) and ``hclk`` (1,876 ps) are asynchronous, and each has its
-own reset. ``rst_n`` may be asserted and released at any time. ``hresetn``
+own reset. ``rst_n`` may be asserted and released at any time, and must stay
+asserted for at least three ``hclk`` cycles. ``hresetn``
 must be synchronous to ``hclk``, as AMBA systems provide it, and meet an input
 delay of 1,030 ps. Both clocks must run while their resets are asserted.
 

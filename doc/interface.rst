@@ -104,7 +104,9 @@ port              direction  width               budget (ps)  meaning
 ``scan_out``      out        16                  2,000        scan chain outputs, in ``shift``
 ================  =========  ==================  ===========  =======================================
 
-The scan budgets hold against the 10 ns shift clock. Scan chain 15 is on
+``rst_n`` must stay asserted for at least three ``hclk`` cycles, so that the
+``hclk`` copy of it sees every pulse. The scan budgets hold against the 10 ns
+shift clock. Scan chain 15 is on
 ``hclk`` and the others on ``clk``.
 
 AHB-Lite slave
