@@ -15,7 +15,7 @@ link_design $design
 set_wire_values
 read_constraints
 
-# Count each flop at the area of its scan twin, because the swap comes after the core is sized.
+# Count each flop at the area of its scan twin, because the swap comes after the floorplan.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set square [expr {double([$block getDbUnitsPerMicron]) ** 2}]
@@ -34,27 +34,19 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 }
-set core_target [expr {($cell_area * (1.0 + $repair_allowance) + $macro_area) / $utilization}]
-puts [format "floorplan: cells %.1f um2, with %.0f%% allowance %.1f um2" \
-  $cell_area [expr {100 * $repair_allowance}] [expr {$cell_area * (1.0 + $repair_allowance)}]]
-puts [format "floorplan: macros %.1f um2, core target %.1f um2 at %.0f%%" \
-  $macro_area $core_target [expr {100 * $utilization}]]
-
-# Solve (aspect*h - 2m)(h - 2m) = core for the die height h, then snap the core to rows and sites.
 set site_width 0.054
 set row_height 0.27
 set m $core_margin
-set b [expr {-2.0 * $m * ($aspect + 1.0)}]
-set c [expr {4.0 * $m * $m - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set rows [expr {round(($die_height - 2 * $m) / $row_height)}]
-set die_height [expr {$rows * $row_height + 2 * $m}]
-set sites [expr {round(($aspect * $die_height - 2 * $m) / $site_width)}]
+set rows [expr {int(round(($die_height - 2 * $m) / $row_height))}]
+set sites [expr {int(round(($die_width - 2 * $m) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
-set die_width [expr {$core_width + 2 * $m}]
+set core_area [expr {$core_width * $core_height}]
 puts [format "floorplan: die %.3f x %.3f um (%.4f:1), core %.3f x %.3f um, %d rows of %d sites" \
   $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $rows $sites]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, utilization %.1f%%, %.1f%% with the %.0f%% repair allowance" \
+  $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}] \
+  [expr {100 * ($cell_area * (1.0 + $repair_allowance) + $macro_area) / $core_area}] [expr {100 * $repair_allowance}]]
 
 # make the die, rows and tracks
 initialize_floorplan -site asap7sc7p5t \

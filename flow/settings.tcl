@@ -8,11 +8,13 @@ set macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set threads 4
 
-# floorplan size
+# floorplan size, frozen at RTL freeze
+set die_width 214.704
+set die_height 134.190
+set core_margin 2.16
+set repair_allowance 0.14
 set utilization 0.52
 set aspect 1.6
-set repair_allowance 0.14
-set core_margin 2.16
 
 # macro regions, as shares of the core width
 set north_strip 10.8
@@ -42,8 +44,10 @@ set supply_layers {M8 M9}
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set rail_width 0.018
-set strap_width 1.6
-set strap_pitch 12.0
+set stack_strap_width 0.16
+set strap_width 2.0
+set strap_pitch 6.0
+set strap_offset 1.5
 set macro_strap_width 0.12
 set macro_strap_pitch 2.4
 
