@@ -32,16 +32,17 @@ def read_straps(path):
             name = re.match(r"\s*-\s+(\S+)", line)
             if name:
                 net = name.group(1)
-            strap = re.search(r"M9 \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", line)
+            strap = re.search(r"M9 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", line)
             if net in straps and strap:
-                x1, y1, x2, y2 = (float(n) for n in strap.groups())
+                w, x1, y1, x2, y2 = (float(n) for n in strap.groups())
                 if x1 == x2:
-                    straps[net].append((x1, min(y1, y2), max(y1, y2)))
+                    straps[net].append((x1, min(y1, y2), max(y1, y2), w))
     if units is None or not straps["VDD"] or not straps["VSS"]:
         sys.exit(f"bump_sources: no units or no M9 straps of VDD and VSS in {path}")
     width = (die[2] - die[0]) / units
     height = (die[3] - die[1]) / units
-    return {net: [(x / units, y1 / units, y2 / units) for x, y1, y2 in found] for net, found in straps.items()}, width, height
+    return {net: [(x / units, y1 / units, y2 / units, w / units) for x, y1, y2, w in found]
+            for net, found in straps.items()}, width, height
 
 
 def main():
@@ -58,13 +59,16 @@ def main():
             x = x0
             while x < width:
                 bumps += 1
-                under = [s for s in straps[net] if abs(s[0] - x) <= PAD / 2 and s[1] <= y <= s[2]]
+                under = [s for s in straps[net] if abs(s[0] - x) + s[3] / 2 <= PAD / 2 and s[1] < y < s[2]]
                 if not under:
                     sys.exit(f"bump_sources: the {net} bump at ({x}, {y}) covers no strap")
-                points += [(s[0], y) for s in under]
+                for sx, low, high, sw in under:
+                    bottom = max(low, y - PAD / 2)
+                    steps = int((min(high, y + PAD / 2) - bottom) / sw + 1e-6)
+                    points += [(sx, bottom + (k + 0.5) * sw) for k in range(steps)]
                 x += BUMP_PITCH
             y += BUMP_PITCH
-        print(f"# {net}: {bumps} bumps, {len(points)} strap points")
+        print(f"# {net}: {bumps} bumps, {len(points)} points tiling the straps under the {PAD:.0f} um pads")
         text = ", ".join(f'["M9", {px:.3f}, {py:.3f}]' for px, py in points)
         print(f"sources.{net} = [{text}]")
 
