@@ -43,7 +43,7 @@ FORCE:
 
 .PHONY: FORCE function startup-cost grade-derates grade-derates-selftest fourstate fourstate-selftest own-checks equivalence-placed floorplan place check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest image early ci \
 	north-pins cts route finish gds views check-trunk check-trunk-selftest check-utilization check-scan \
-	check-scan-selftest signoff signoff-slack
+	check-scan-selftest signoff signoff-slack slvt-routed slvt-routed-selftest drop-map drop-map-selftest
 
 # Rewrite a stage's stamp only when the hash of its inputs or of the tool's command changes,
 # so that a new date alone redoes nothing.
@@ -282,9 +282,38 @@ STARTUP_REPORT ?= build/signoff/rmsc-function/report.json
 startup-cost:
 	python3 scripts/startup_cost.py $(STARTUP_REPORT)
 
+# SLVT share of the routed netlist, without fill, decap and taps
+slvt-routed: $(FINAL_DIR)/rmsc.v
+	tclsh scripts/vt_share.tcl $(FINAL_DIR)/rmsc.v $(SLVT_MAX_PERCENT)
+
+# The check must fail on a copy whose RVT cells are SLVT.
+slvt-routed-selftest: $(FINAL_DIR)/rmsc.v
+	@mkdir -p $(PNR_DIR)/selftest
+	sed 's/^\(\s*\w*\)_ASAP7_75t_R /\1_ASAP7_75t_SL /' $(FINAL_DIR)/rmsc.v > $(PNR_DIR)/selftest/slvt.v
+	@if tclsh scripts/vt_share.tcl $(PNR_DIR)/selftest/slvt.v $(SLVT_MAX_PERCENT) > $(PNR_DIR)/selftest/slvt.log 2>&1; \
+	then cat $(PNR_DIR)/selftest/slvt.log; echo "selftest: the SLVT check passed a netlist of SLVT cells"; exit 1; fi
+	@grep "FAIL" $(PNR_DIR)/selftest/slvt.log
+	@echo "selftest: the SLVT check failed the netlist of SLVT cells, as it must"
+
+# drop map of the sign-off's IR tables
+DROP_MAP ?= $(SIGNOFF_OUT)/drop_map.png
+
+drop-map: $(PNR_DIR)/final.def
+	python3 scripts/drop_map.py $(SIGNOFF_OUT)/ir --def $(PNR_DIR)/final.def --out $(DROP_MAP)
+
+# The map must fail on a copy of the tables with a spoilt voltage.
+drop-map-selftest:
+	@mkdir -p $(PNR_DIR)/selftest
+	python3 scripts/drop_map.py $(SIGNOFF_OUT)/ir --damage $(PNR_DIR)/selftest/ir
+	@if python3 scripts/drop_map.py $(PNR_DIR)/selftest/ir > $(PNR_DIR)/selftest/drop_map.log 2>&1; \
+	then cat $(PNR_DIR)/selftest/drop_map.log; echo "selftest: the drop map read a spoilt table"; exit 1; fi
+	@grep "^FAIL" $(PNR_DIR)/selftest/drop_map.log
+	@echo "selftest: the drop map failed the spoilt table, as it must"
+
 # the project's own checks of the routed design, beside the sign-off command
 own-checks: check-floorplan check-trunk check-trunk-selftest check-utilization check-scan check-scan-selftest \
-	fourstate fourstate-selftest slvt grade-derates grade-derates-selftest
+	fourstate fourstate-selftest slvt-routed slvt-routed-selftest grade-derates grade-derates-selftest \
+	drop-map drop-map-selftest
 	$(MAKE) startup-cost STARTUP_REPORT=$(SIGNOFF_OUT)/report.json
 
 signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(SYNTH_NETLIST)
