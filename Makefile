@@ -322,3 +322,4 @@ signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(SYNTH_NETLIST)
 
 signoff-slack: $(PNR_DIR)/final.def $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(SLACK_OUT)
+include handoff.mk

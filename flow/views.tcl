@@ -5,6 +5,17 @@ source $flow_dir/settings.tcl
 set results $::env(RESULTS)
 set final $::env(FINAL_DIR)
 set corner $::env(CORNER)
+
+# The hand-off writes its views into a folder of its own, from the same parasitics.
+set out $final
+if {[info exists ::env(VIEW_OUT)]} {
+  set out $::env(VIEW_OUT)
+  file mkdir $out
+}
+set spef $final/rmsc.spef
+if {[info exists ::env(VIEW_SPEF)]} {
+  set spef $::env(VIEW_SPEF)
+}
 set_thread_count $::env(THREADS)
 
 # Read one corner alone, because with several loaded the fast view takes the slow clock-to-output.
@@ -22,13 +33,13 @@ read_db $results/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $final/rmsc.spef
+read_spef $spef
 
 # write the views
 set corner_name [string tolower $corner]
-write_timing_model -library_name rmsc_$corner_name -cell_name $design $final/${design}_$corner_name.lib
-puts "views: wrote $final/${design}_$corner_name.lib"
+write_timing_model -library_name rmsc_$corner_name -cell_name $design $out/${design}_$corner_name.lib
+puts "views: wrote $out/${design}_$corner_name.lib"
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $final/$design.lef
-  puts "views: wrote $final/$design.lef"
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+  puts "views: wrote $out/$design.lef"
 }
