@@ -41,6 +41,19 @@ proc propagate_clocks {} {
   }
 }
 
+# Hold the inputs to a wider margin than the registers inside, because a top level that times
+# the block flat reads hold at the ports a few ps worse than the block alone.
+proc repair_port_hold {} {
+  set_mode func
+  foreach {clock patterns} {clk {tile_* refw_* preq_* patch_* bayer_* wpl_* vec_*} hclk {ahb_h* hresetn}} {
+    set inputs [get_ports -filter "direction == input" $patterns]
+    set_input_delay -min [expr {-$::port_hold_margin}] {*}[at_mean_arrival $clock] $inputs
+  }
+  repair_timing -hold -hold_missed_only
+  read_modes
+  propagate_clocks
+}
+
 # cells and area without taps, fill and decap
 proc cell_summary {} {
   set block [ord::get_db_block]

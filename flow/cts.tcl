@@ -110,6 +110,8 @@ foreach inst [$block getInsts] {
 
 # Give spare setup slack back as area, since the floorplan leaves about one point for the tree and hold cells.
 repair_timing -recover_power 100
+
+repair_port_hold
 repair_timing -hold -hold_missed_only
 set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}
 detailed_placement

@@ -60,6 +60,7 @@ if {$setup_wns < 0.0} {
 }
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 4 -hold_missed_only
+repair_port_hold
 set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}
 detailed_placement
 check_placement -verbose

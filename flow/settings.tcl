@@ -58,5 +58,8 @@ set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4
   DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3 DFFLQx4 SDFLx4}
 
 # placement
-set place_density 0.90
+set place_density 0.70
 set timing_paths 5
+
+# clock tree and hold repair, hold margin at the inputs in ps
+set port_hold_margin 10
