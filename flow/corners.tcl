@@ -44,8 +44,13 @@ proc propagate_clocks {} {
 # Hold the inputs to a wider margin than the registers inside, because a top level that times
 # the block flat reads hold at the ports a few ps worse than the block alone.
 proc repair_port_hold {} {
-  set_mode func
-  foreach {clock patterns} {clk {tile_* refw_* preq_* patch_* bayer_* wpl_* vec_*} hclk {ahb_h* hresetn}} {
+  set core_scan_in {}
+  for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+  }
+  foreach {mode clock patterns} [list func clk {tile_* refw_* preq_* patch_* bayer_* wpl_* vec_*} \
+      func hclk {ahb_h* hresetn} shift clk $core_scan_in shift hclk {scan_in[15]}] {
+    set_mode $mode
     set inputs [get_ports -filter "direction == input" $patterns]
     set_input_delay -min [expr {-$::port_hold_margin}] {*}[at_mean_arrival $clock] $inputs
   }

@@ -26,7 +26,9 @@ define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo $macro_
 add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width \
   -spacing [expr {$macro_strap_pitch / 2.0 - $macro_strap_width}] -pitch $macro_strap_pitch -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
+# Keep four rows of cuts, so that the M6 pad of each stack stays under M6's 0.64 um width
+# limit and the V6 and V7 arrays have the same rows.
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 
 # build it, failing on any short
 utl::teeStringBegin
