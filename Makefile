@@ -127,9 +127,9 @@ check-floorplan-selftest: $(PNR_DIR)/placed.def
 north-pins:
 	python3 scripts/north_pins.py flow/north_pins.txt
 
-# Draw the placed DEF large enough to show the cells, then halve it for the documents.
-image: $(PNR_DIR)/placed.def
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PNR_DIR)/placed.def LAYOUT_IMAGE=$(PNR_DIR)/layout_full.png \
+# Draw the routed DEF large enough to show the cells, then halve it for the documents.
+image: $(PNR_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PNR_DIR)/final.def LAYOUT_IMAGE=$(PNR_DIR)/layout_full.png \
 		openroad -no_splash -exit scripts/layout_image.tcl > $(PNR_DIR)/image.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/image.log; exit 1; }
 	python3 scripts/shrink_png.py $(PNR_DIR)/layout_full.png $(IMAGE)
