@@ -22,3 +22,24 @@ b10,ca9e516,route,18.5,0.0,1.5,0,4,8000.8,60769,rst_n buffered and port buffers 
 b11,7ff1109,signoff,19.6,0.0,2.5,0,0,8018.5,60409,whole sign-off of the flow of b10 on the 44518-cell netlist with the bump array as IR sources: 27 checks pass; IR drop 8.85% on VDD and 7.95% on VSS against 3% and no runs/signoff.csv row
 b12,d42393d,signoff,19.6,0.0,2.5,0,0,8018.5,60409,whole sign-off with IR fed at the SoC bump array and --record: 27 checks pass; ir open at 8.9% VDD and 7.9% VSS; utilization 52.9%
 ci3,5aef657,place,34.7,0.0,-2.4,,,7844.7,58334,CI run in a clean clone: function checks, grade derates 30 of 30, start-up 1.27%, four-state 95 of 95, placement, floorplan and constraint checks, equivalence and early sign-off all pass
+c1,a8f6f41,route,27.0,0.0,3.0,63,4,7985.6,60017,frozen outline and the M7 stack grid with M8-M9 mesh at density 0.90: utilization 52.82% and the east fifth of the core nearly empty
+c2,a8f6f41,route,17.1,0.0,-1.0,106,4,8093.2,61351,as c1 at density 0.60: IR at the bump array 1.16% VDD and 0.89% VSS (power and ir checks); utilization 53.21%
+c3,a8f6f41,place,35.8,0.0,-2.4,,,7881.7,59650,as c1 at density 0.70; packers under their pins; stopped before the tree
+c4,a8f6f41,place,1.0,0.0,-2.8,,,7893.3,59584,as c2 with setup slack spent on area: 6 um2 less for 27 ps; not taken
+c5,a8f6f41,place,-22.6,-22.6,-2.4,,,7912.0,59619,as c2 with a lower price of period in area: more area and a miss; not taken
+c6,a8f6f41,route,12.1,0.0,5.8,189,4,8021.5,60346,as c1 at density 0.75: utilization 52.95%
+c7,a8f6f41,route,32.6,0.0,0.2,188,4,8048.3,59440,as c6 at high effort: 15 ps more after placement and 53.05%; not taken
+c8,a8f6f41,route,8.4,0.0,0.7,191,4,8043.1,60404,as c6 with BUFx2 port buffers: 367 SRAM hold cells against 160 and 53.03%; not taken
+c9,a8f6f41,place,-34.3,-107.5,-2.6,,,8633.3,68353,as c1 with the flops of fill resample and packers held east of 74%; not taken
+c10,a8f6f41,place,-109.8,-2420.0,-2.5,,,8756.9,70809,as c9 at density 0.75; not taken
+c11,a8f6f41,route,14.9,0.0,5.4,63,4,7995.8,60116,as c1 at density 0.80: utilization 52.86%
+c12,a8f6f41,route,31.5,0.0,4.0,54,4,7967.9,59732,as c1 at density 0.85: utilization 52.75% and the white-plane packer at 54% of the width
+c13,a8f6f41,place,-108.1,-196.3,-2.5,,,8131.8,62290,as c12 with the packer flops held east of 78%; not taken
+c14,a8f6f41,route,31.3,0.0,5.9,52,4,7970.3,59773,as c12 with an 8 ps hold repair margin at the inputs: at least 6.0 ps at FF for 2 um2
+c15,a8f6f41,route,25.9,0.0,1.5,110,4,8028.8,60679,as c3 through routing with the 8 ps input margin: utilization 52.98%
+c16,a8f6f41,cts,12.9,0.0,4.8,114,,8071.2,60399,as c3 at high effort for placement alone: 7871 um2 placed and 8071 at the tree; not taken
+c17,3209c9e,route,25.0,0.0,2.7,98,4,8031.7,60729,as c3 with a 10 ps input margin: utilization 52.99% and at least 7.8 ps input hold at FF
+e1,a8f6f41,place,,,,,,7422.9,53380,floorplan of c2 placed without timing and repaired for slew load and fanout alone: 4096 buffers and 395 um2 for 2230 slew violations
+c18,3209c9e,signoff,31.9,0.0,0.1,98,137,8031.7,60729,whole sign-off of c17: 27 checks pass and IR 1.23% VDD and 1.03% VSS; drc fails on 109 M6 width and 28 V7 enclosure markers at the SRAM grid stacks (62 windows); record fails on wire length; scan input hold 0.13 ps at FF
+c19,681e37c,signoff,23.3,0.0,4.7,18,0,8030.7,60726,whole sign-off with --record: SIGNOFF PASS with 28 checks; IR 1.11% VDD and 1.18% VSS; utilization 52.98%; SLVT 5.35%
+c20,681e37c,route,16.5,0.0,7.3,6,4,8068.1,61427,as c19 with taps 50 um apart: 481 fewer taps but 564 SRAM hold cells against 92 and utilization 53.05%; not taken

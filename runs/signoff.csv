@@ -8,16 +8,16 @@ rmsc,bench_block_mean_cycles_lat400,256.4
 rmsc,bench_block_mean_cycles_lat600,291.1
 rmsc,bench_block_mean_cycles_lat800,331.6
 rmsc,bench_frame_cycles,27703
-rmsc,cell_area_um2,8018.53
+rmsc,cell_area_um2,8030.71
 rmsc,core_area_um2,27322.6
 rmsc,die_area_um2,28811.1
 rmsc,excepted_endpoints,1164
 rmsc,exceptions,20
-rmsc,hold_slack_ns,0.002517
+rmsc,hold_slack_ns,0.00472
 rmsc,max_delays_ns,12.909
 rmsc,period_ns,0.909
-rmsc,power_mw,67.1996
-rmsc,setup_slack_ns,0.019578
+rmsc,power_mw,67.5295
+rmsc,setup_slack_ns,0.023269
 rmsc,synth_cells,44518
 rmsc,timed_endpoints,37804
-rmsc,wire_length_um,338520
+rmsc,wire_length_um,359217
