@@ -2,33 +2,145 @@ Mudstone-RMSC integration notes
 ===============================
 
 These notes are for the SoC team that places ``rmsc`` twice beside the ISP's
-DMA block. The ports and registers are in ``doc/interface.rst``.
+DMA block. The ports and registers are in ``doc/interface.rst``, and the files
+that you receive are listed in ``doc/handoff.rst``. Figures measured on the
+layout come from the whole sign-off run c19 (commit 681e37c) unless a table
+names another run.
 
 Placement and pins
 ------------------
 
-The block is a 1.6:1 rectangle with its long edge north, facing the DMA block.
-All 670 stream pins are on the north edge, on M5, in the DMA's order from west
-to east. The AHB-Lite port, the interrupt, both clocks, both resets and the
-scan ports are on the west edge, on M4 and M6. The block uses M1 to M7 for
-signals and M8 and M9 for its supplies. Keep SoC routing off M8 and M9 over
-the block.
+The block is a 1.6:1 rectangle of 214.704 x 134.190 um with its long edge
+north, facing the DMA block. All 670 stream pins are on the north edge, on M5,
+in the DMA's order from west to east. The AHB-Lite port, the interrupt, both
+clocks, both resets and the scan ports are on the west edge, on M4 and M6. The
+block uses M1 to M7 for signals and M8 and M9 for its supplies. Keep SoC
+routing off M8 and M9 over the block.
 
-Clocks and resets
------------------
+On the north edge each stream has its data bits first, LSB westmost, then its
+``valid`` and its ``ready``. The x figures are pin centres measured from the
+die's west edge in run c19.
 
-``clk`` (909 ps) and ``hclk`` (1,876 ps) are asynchronous, and each has its
-own reset. ``rst_n`` may be asserted and released at any time, and must stay
-asserted for at least three ``hclk`` cycles. ``hresetn``
-must be synchronous to ``hclk``, as AMBA systems provide it, and meet an input
-delay of 1,030 ps. Both clocks must run while their resets are asserted.
+======  ====  =====  ==============
+stream  pins  layer  x (um)
+======  ====  =====  ==============
+tile    130   M5     2.3 to 33.6
+refw    130   M5     33.9 to 98.8
+preq    50    M5     99.3 to 123.9
+patch   130   M5     124.3 to 166.1
+bayer   130   M5     166.4 to 192.3
+wpl     66    M5     192.5 to 205.6
+vec     34    M5     205.8 to 212.5
+======  ====  =====  ==============
 
-After a reset of ``rst_n`` alone the block keeps every stream closed until
-the next START. Restart in this order:
+The west pins run from north to south in the order of the west edge table of
+``doc/interface.rst``, each bus with bit 0 northmost, and alternate between
+M4 and M6. The y figures are pin centres measured from the die's south edge
+in run c19.
+
+=====================================================  ====  =============
+ports                                                  pins  y (um)
+=====================================================  ====  =============
+AHB-Lite inputs, ``ahb_hsel`` to ``ahb_hready``        52    48.2 to 30.6
+AHB-Lite outputs, ``ahb_hreadyout`` to ``ahb_hrdata``  34    30.3 to 19.0
+``irq``                                                1     18.6
+``clk``, ``rst_n``, ``hclk``, ``hresetn``              4     18.3 to 17.2
+``scan_en``, ``test_mode``                             2     16.8 and 16.5
+``scan_in``                                            16    16.2 to 11.1
+``scan_out``                                           16    10.7 to 5.5
+=====================================================  ====  =============
+
+``make handoff`` writes the full pin table from the routed DEF, with the
+direction, edge, layer and centre of each pin. The north order itself is kept in
+``flow/north_pins.txt``, which ``make north-pins`` writes and
+``make check-floorplan`` compares with the placed design.
+
+Clocks
+------
+
+``clk`` (909 ps) and ``hclk`` (1,876 ps) are asynchronous. The port budgets
+of ``doc/interface.rst`` count from the mean clock arrival at the block's
+registers, not from the clock pins. Balance your clock tree so that the DMA's
+flops and the AHB-Lite fabric are clocked at that time, taking the mean
+arrival at the registers behind the ports below as the block's insertion
+delay.
+
+========  ==============  =====  =====  =====  ============================
+clock     port registers  SS     TT     FF     largest offset from the mean
+========  ==============  =====  =====  =====  ============================
+``clk``   1,702           220.9  164.7  136.6  8.6, 5.5 and 4.7
+``hclk``  118             109.4  80.8   66.5   2.9, 3.4 and 3.3
+========  ==============  =====  =====  =====  ============================
+
+All values are in ps from the clock pin, at the SS, TT and FF corners of run
+c19. The inputs are timed as driven by a ``BUFx2_ASAP7_75t_L`` and the outputs
+with a 5 fF load (``constraints/rmsc_ports.tcl``). Your drivers must be at
+least that strong and your loads no heavier.
+
+Hold margin at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints give every input and output a minimum delay of 0 from the
+mean clock arrival. The margins below are the hold slack left at the ports in
+run c19, after the 8 ps hold uncertainty, from the hand-off's timing sessions
+(``timing/port_groups.txt``). An input may change up to its margin before the
+clock reaches the block's port registers, and an output keeps its old value
+for at least its margin after that.
+
+===================================  ================  =================  =====
+ports                                input (SS/TT/FF)  output (SS/TT/FF)  mode
+===================================  ================  =================  =====
+tile, refw, preq, patch, bayer, wpl  35.6/22.8/7.4     97.1/66.6/44.4     func
+vec                                  58.4/39.2/19.0    94.1/64.9/50.2     func
+AHB-Lite, ``hresetn``, ``irq``       35.8/21.3/10.1    111.8/72.5/49.5    func
+``scan_in``, ``scan_out``            29.7/22.9/9.0     134.0/90.7/60.3    shift
+===================================  ================  =================  =====
+
+Values are in ps. The layout flow repairs hold to a margin of 2 ps at the
+clock tree and 4 ps at the global routes on every register, and to 10 ps on
+every data and scan input, on its estimates. After extraction the stream
+inputs keep 7.4 ps at FF (``tile_data[9]``). A top level that times the block
+flat usually reads hold at the ports a few ps worse than the block alone, so
+the DMA must launch the stream inputs from the balanced edge, with no early
+clock.
+
+Resets
+------
+
+Each clock has its own reset, active low. The flops take their reset
+synchronously, and both clocks must run while a reset is asserted.
+
+===========  ========  ===================================  =================================================================
+reset        clock     at the pin                           clears
+===========  ========  ===================================  =================================================================
+``rst_n``    ``clk``   asynchronous, two-flop synchronizer  datapath, stream interfaces, the core's copy of the configuration
+``hresetn``  ``hclk``  synchronous to ``hclk``              registers, ``irq``, the AHB-Lite bus interface
+===========  ========  ===================================  =================================================================
+
+``rst_n`` must stay asserted for at least three ``hclk`` cycles, so that the
+``hclk`` copy of it sees each pulse. ``hresetn`` must be synchronous to
+``hclk``, as AMBA systems provide it, and must meet the AHB-Lite input budget
+of ``doc/interface.rst``.
+
+At power-on, assert both resets with both clocks running and release them in
+either order. You can program the registers as soon as ``hresetn`` is
+released. A START written while ``rst_n`` is still asserted is kept, and the
+frame starts once the core is out of reset.
+
+After ``rst_n`` falls, transfers may still complete on the first three rising
+edges of ``clk``. From the fourth edge until a START is written, all
+``*_ready`` and ``*_valid`` outputs are 0, because the streams carry no start
+of frame and the DMA may be part way through a tile. A START that was
+pending when ``rst_n`` fell is dropped. After a reset of ``rst_n`` alone,
+restart in this order:
 
 1. Stop and flush the DMA's seven channels.
 2. Write START.
 3. Restart the DMA.
+
+``hresetn`` alone returns the registers to their defaults and drops ``irq``.
+The core finishes the frame that it holds without reporting it, and
+FRAME_DONE stays clear and FRAME_COUNT does not count it.
 
 DMA requirements
 ----------------
@@ -36,32 +148,150 @@ DMA requirements
 - Each stream follows valid and ready as ``doc/interface.rst`` states, and the
   DMA serves the seven streams independently.
 - The last beat of a block's last patch must arrive within 512 cycles of the
-  acceptance of that block's first patch request. Longer latency lowers the
-  rate (the specification gives the formula).
+  acceptance of that block's first patch request.
 - Samples outside the frame may carry any value.
+
+Patch latency
+~~~~~~~~~~~~~
+
+Above 512 cycles the engine still produces the same output, but it runs
+slower. Each block holds a tile buffer slot until its resample ends, and the
+search waits once four patch slots are reserved, so longer latency stretches
+the block time. The section "Patches" of the specification gives the rate as
+``6 / (4 + L/256)`` of nominal for a latency of ``L`` cycles.
+
+The testbench's latency run (``+test=latency``) measures the effect on the
+workload case (two references, 96 blocks). The testbench counts its latency
+from the acceptance of each request to the first beat that it offers for it.
+With two references the last beat of the block's last patch comes at least 79
+cycles after that, because each patch is 40 beats.
+
+=================  ======  =====  =======  ============
+testbench latency  median  mean   longest  frame cycles
+=================  ======  =====  =======  ============
+400                256     256.4  259      27,803
+600                259     291.1  437      31,121
+800                283     331.6  620      35,012
+=================  ======  =====  =======  ============
+
+The figures are cycles between consecutive blocks of one block row, from the
+testbench of run c19. All three frames matched the model. At 600 cycles a
+block takes 14% longer on average, and at 800 cycles 30% longer.
 
 Power and IR drop
 -----------------
 
-The block's static IR drop limit is 3% of the supply on each rail. It is
-analysed with the supply fed from the SoC's bump array over the block, which
-these notes state as an integration assumption: one bump per rail every
-50 um in both directions, each feeding the block's M9 straps under a 16 um
-pad. Measured from the die's lower-left corner, the VDD bumps sit at
-(25 + 50i, 25 + 50j) um and the VSS bumps at (50 + 50i, 25 + 50j) um, twelve
-of each over the 214.7 x 134.2 um die. ``scripts/bump_sources.py`` turns them
-into the feed points of the sign-off configuration. One feed point per rail for the whole block would drop 2 to 7%. The SoC's
-bump map must provide at least this array over the block, and the SoC's own
-drop down to the bumps comes on top of the block's.
+The block's static IR drop limit is 3% of the 0.7 V supply on each rail
+(21 mV), from the bumps to the cells. It is analysed with the supply fed from
+the SoC's bump array over the block, which these notes state as an
+integration assumption: one bump per rail every 50 um in both directions, each
+feeding the block's M9 straps under a 16 um pad. Measured from the die's
+lower-left corner, the VDD bumps sit at (25 + 50i, 25 + 50j) um and the VSS
+bumps at (50 + 50i, 25 + 50j) um, twelve of each over the die.
+``scripts/bump_sources.py`` turns them into the feed points of the sign-off
+configuration. The SoC's bump map must provide at least this array over the
+block, and the SoC's own drop down to the bumps comes on top of the block's.
 
-Power figures rest on abstract SRAM models (1.5 mW for each window bank,
-4 mW for each 256x128 buffer and 3 mW for the vector row buffer), so they are
-estimates.
+The block's grid joins the M1 and M2 rails through single-cut stacks to
+0.16 um M7 straps, and these to a mesh of 2.0 um M8 and M9 straps, 6.0 um
+apart for each net. Its drop budget is derived in ``doc/spec.rst`` (Power
+grid). Its worst drop in run c19:
+
+========================================  ============================  ======================================
+figure                                    VDD                           VSS
+========================================  ============================  ======================================
+worst static drop, fed at the bump array  1.11%, 7.8 mV                 1.18%, 8.3 mV
+where                                     a buffer at (149.6, 50.0) um  pins of window bank 1, (77.9, 79.1) um
+feed points under the 16 um pads          230                           207
+========================================  ============================  ======================================
+
+The block's own drop takes 1.2 of the 3 points. The rest covers the SRAM
+power, which is an estimate, and your own drop down to the bumps must be
+added to the block's.
+
+``make drop-map`` draws the drop of both rails from a sign-off run's IR
+tables, with the bumps and the worst point marked, into ``build/signoff/rmsc/drop_map.png``.
+
+The power figures below come from the workload run of the testbench in mode
+``func`` at TT, in run c19.
+
+==========  ====  =======================================================
+part        mW    source
+==========  ====  =======================================================
+SRAMs       42.4  Liberty of the abstract models, plus 24 mW of estimates
+flops       12.7  kit Liberty
+logic       7.5   kit Liberty
+clock tree  5.0   kit Liberty
+total       67.5  1.3 mW of it leakage
+==========  ====  =======================================================
+
+The SRAM figure, the total and the IR drop are estimates, because the SRAMs
+are abstract models. The 24 mW are the specification's figures added to each
+instance: 1.5 mW for each window bank, 4 mW for each 256x128 buffer and 3 mW
+for the vector row buffer. The activity comes from a simulation without cell
+delays, which leaves out glitch power.
 
 Scan
 ----
 
-There are 16 scan chains. Chain 15 runs on ``hclk`` and the others on
-``clk``. Shift at up to 100 MHz with ``scan_en`` and ``test_mode`` at 1. In
-``test_mode`` the ``rst_n`` synchronizer is bypassed, so that the reset is
-controlled from its pin during capture.
+Each flop is on one of 16 scan chains, and each chain stays within one clock
+domain. The chain lengths come from the scan stitching of the layout of run
+c19.
+
+=======  ========  =====  =============
+chains   clock     flops  pattern out
+=======  ========  =====  =============
+0 to 2   ``clk``   579    inverted
+3 to 14  ``clk``   578    as shifted in
+15       ``hclk``  162    as shifted in
+=======  ========  =====  =============
+
+Each scan flop passes its scan input on inverted, because no ASAP7 scan flop
+has a Q output. A chain of odd length therefore returns its pattern inverted.
+To shift:
+
+1. Set ``test_mode`` and ``scan_en`` to 1 and hold ``rst_n`` and ``hresetn``
+   at 1.
+2. Clock ``clk`` and ``hclk`` together at up to 100 MHz.
+3. Shift 579 cycles to load or unload all chains, about 5.8 us at 100 MHz.
+
+In ``test_mode`` the ``rst_n`` synchronizer is bypassed, so that the reset is
+controlled from its pin during capture. ``make check-scan`` shifts a pattern
+through the chains of the routed netlist in the simulator, and in run c19 it
+checked 1,536 bits on the 16 chains with none wrong.
+
+What the timing views leave out
+-------------------------------
+
+The Liberty views of ``rmsc`` (``rmsc_ss.lib``, ``rmsc_tt.lib`` and
+``rmsc_ff.lib`` with ``rmsc.lef``) are written from the routed design for mode
+``func``, one corner a session, from the constraints without the driving cell.
+``make view-check`` times each port group through the SS and FF views against
+the port budgets and compares the slack with the routed block's own timing.
+In run c19 every group agreed within 3.1 ps, against a tolerance of 4 ps, once
+you add what the views leave out:
+
+1. The clock-to-output arcs carry no derates. Put the corner's cell derates
+   on the view instance's delay arcs (never its check arcs): early 0.95, late
+   1.09 at SS and 1.05 at TT and FF. Without them the view reads output setup
+   up to 46 ps and output hold up to 17 ps better than the block at SS.
+2. The port budgets count from the mean clock arrival at the block's
+   registers, not from the clock pins. Add the insertion delay of the clocks
+   table above to your input delays and take it from your output delays
+   (late for setup, early for hold). ``make handoff`` writes each corner's
+   arrivals to ``timing/summary.txt``.
+3. Exceptions with ``-through`` or ``-to`` are not in the views. Keep the
+   reset bound of ``rst_n`` (909 ps without clock latency, no hold check) and
+   the 2,000 ps bounds of the scan ports in your constraints. The bounds
+   between ``clk`` and ``hclk`` lie inside the block. There are no multicycle
+   paths.
+4. ``scan_en`` and ``test_mode`` have no arcs. Tie both to 0 in ``func``.
+   There is no view of mode ``shift``, so time scan shift flat.
+5. The views carry no driving cell. Drive the inputs with your real cells.
+6. 33 inputs have no arcs because no register reads them
+   (``tile_data[127:120]``, ``patch_data[127:120]``, ``ahb_hwdata[31:24]``,
+   ``ahb_hwdata[15:8]`` and ``ahb_htrans[0]``).
+
+Within the block the views lose the common clock path credit of the output
+paths (17 ps at SS, 7 ps at FF), which an SoC register does not share, so the
+comparison is made against the block's timing without that credit.

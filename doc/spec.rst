@@ -531,7 +531,8 @@ Floorplan
 ---------
 
 The die is a 1.6:1 rectangle, long edge north, sized so that the placed cells
-and the macros fill 52% of the core. The north edge carries the seven DMA
+and the macros fill 52% of the core. The outline was fixed at RTL freeze and
+the flow takes it from its settings. The north edge carries the seven DMA
 streams, west to east in the DMA's order, and the units lie under their pins:
 
 ============  ===================================  ===========================================
@@ -547,18 +548,21 @@ west, south   AHB-Lite, clocks, resets, scan       registers and crossings
 Macros stay unrotated (R0 or MY) so that their M4 pins are reached along M4. A
 strip of standard-cell rows along the north edge above the tall macros carries
 the port flops. North pins are on M5 and west pins on M4 and M6. Signals use M1
-to M7. The power grid is M1/M2 followpins with M8 and M9 straps, and the clock
-trunk runs on M6 and M7.
+to M7. The power grid joins the M1/M2 followpins through M7 straps to an M8-M9
+mesh, and the clock trunk runs on M6 and M7.
 
 Main sizes
 ~~~~~~~~~~
 
-The core is sized from the synthesized netlist. Its 6,902 um2 of standard
-cells (every flop counted at its scan twin's area) grow by about 14% through
-placement repair, the clock tree and the SRAM hold cells, to about
-7,870 um2. With 6,320 um2 of macros, 52% utilization needs a core of about
-27,290 um2. At 1.6:1 with a margin of 2.16 um (eight rows) on every side, and
-snapped to rows and sites, this gives:
+The core was sized from the synthesized netlist at RTL freeze. Its 6,902 um2
+of standard cells (every flop counted at its scan twin's area) were expected
+to grow by about 14% through placement repair, the clock tree and the SRAM
+hold cells, to about 7,870 um2. With 6,320 um2 of macros, 52% utilization
+needs a core of about 27,290 um2. At 1.6:1 with a margin of 2.16 um (eight
+rows) on every side, and snapped to rows and sites, this gives the outline
+below, which is now fixed. The derivation left out the 126 um2 of tap cells
+(0.46 points), and the routed cells grow by 16 to 17% rather than 14%, so
+the routed utilization lands near 53%.
 
 ============  ===========================
 figure        value
@@ -573,3 +577,42 @@ macro halo    2 um
 The north edge is 214.7 um long for 670 pins, a pitch of about 0.3 um on M5.
 The tallest macros (the 256x128 buffers, 84 um) leave about 35 um of rows
 below them for the logic between the macro columns.
+
+Power grid
+~~~~~~~~~~
+
+The static drop limit is 3% of 0.7 V, 21 mV on each rail, fed at the SoC bump
+array of the integration notes. At the workload power of about 67 mW each rail
+carries 96 mA, about 8 mA for each of its twelve bumps. The grid is sized so
+that its own parts add up to about 12 mV, leaving the rest of the limit for
+the SRAM power, which is an estimate on abstract models.
+
+The rails (M1 and M2 followpins, 0.018 um) climb to M7 in single-cut stacks
+at every crossing with an M7 strap of their own net. Each stack blocks one M3
+and one M5 track. The M7 straps (0.16 um) join a mesh of 2.0 um M8 and M9
+straps, 6.0 um apart for each net, so that each net covers a third of both
+layers. M8 and M9 carry no signals. The SRAMs reach M8 through 0.12 um M5
+straps at 2.4 um over their M4 pins.
+
+===============================================  =========  ===========================================
+part                                             budget     estimate
+===============================================  =========  ===========================================
+spread from a 16 um pad in the M8-M9 mesh        6 mV       1.2 mV inside the array, about 3 mV at the die edges
+M7 straps and their vias to M8                   1 mV       0.2 mV
+stacks from M2 to M7                             2 mV       0.6 mV at 66 ohm and 10 uA a stack
+rails between stacks, 6 um apart                 1 mV       0.2 mV
+SRAM straps and pins                             2 mV       0.5 mV at 6 mA a macro
+sum                                              12 mV      about 4 mV
+margin for the SRAM power estimate               9 mV
+===============================================  =========  ===========================================
+
+The mesh acts as a sheet of 1.2 ohm a square (0.40 ohm a square over a third
+of each layer). The spread from a pad of radius 8 um to the edge of its 50 um
+cell is then I R / 2 pi (ln(28 / 8) - 1/2), about 1.2 mV, and about twice
+that where a bump column lies 40 to 50 um from the die edge (VSS on the west,
+VDD on the east). The rail and strap terms assume three times the average
+current density of the logic (3 uA/um2) in the densest areas. The estimate
+spreads the current evenly. The sign-off measures 1.11% (7.8 mV) on VDD at a
+large buffer and 1.18% (8.3 mV) on VSS at the pins of a window bank, where
+the current enters the rails or the SRAM through the nearest stacks
+(``runs/closure.rst``).

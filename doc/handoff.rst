@@ -1,0 +1,50 @@
+Mudstone-RMSC hand-off
+======================
+
+The hand-off of ``rmsc`` holds the routed layout, its views and constraints,
+and the reports behind the figures of ``doc/integration.rst``. You build it
+with ``make signoff`` and then ``make handoff``, which gathers every item into
+``build/handoff/`` and lists each file with its checksum in ``MANIFEST``.
+``make handoff`` fails when the sign-off output is missing or judged another
+layout. Nothing in the folder is committed.
+
+Items
+-----
+
+The items of release 1.0 come from the release run r1, built from a clean
+checkout with an empty ``build/`` (``runs/release.rst``).
+
+====================================  =========================================  ======================================
+item                                  file in ``build/handoff/``                 built by
+====================================  =========================================  ======================================
+routed database and DEF               ``layout/final.odb``, ``final.def``        ``make finish``
+GDS, cells merged, no metal fill      ``layout/final.gds``                       ``make gds``
+abstract LEF                          ``views/rmsc.lef``                         ``make handoff``
+Liberty of mode ``func``, SS, TT, FF  ``views/rmsc_{ss,tt,ff}.lib``              ``make handoff``, one corner a session
+netlist without taps, fill and decap  ``netlist/rmsc.v``                         ``make handoff``
+netlist with every cell and supply    ``netlist/rmsc_physical.v``                ``make handoff``
+SPEF                                  ``parasitics/rmsc.spef``                   ``make finish``
+SDC of each mode and corner           ``sdc/rmsc_{func,shift}_{ss,tt,ff}.sdc``   ``make handoff``
+grade set-up script and its derates   ``grade/rmsc_grade.tcl``, ``derates.txt``  ``make grade``
+pin order, checked                    ``pins/pin_order.txt``                     ``make handoff``
+timing of each mode and corner        ``timing/summary.txt``, ``timing/*/``      ``make handoff``
+port groups against their budgets     ``timing/port_groups.txt``                 ``make handoff``
+views against the block               ``view-check/func_{ss,ff}.txt``            ``make view-check``
+sign-off figures                      ``signoff/report.txt``                     ``make signoff``
+static IR of each rail, drop map      ``signoff/ir/``, ``drop_map.png``          ``make signoff``
+power at the workload                 ``signoff/power/``                         ``make signoff``
+clock trunk by layer                  ``signoff/trunk.txt``                      ``make check-trunk``
+routed utilization                    ``signoff/utilization.txt``                ``make check-utilization``
+SLVT share of the routed netlist      ``signoff/slvt.txt``                       ``make slvt-routed``
+====================================  =========================================  ======================================
+
+The kit has one set of extraction rules, so one SPEF serves all three
+corners. The SDC files are written by the timer with the port budgets already
+referenced to one register's clock pin in each domain, so you can read them
+in any timer with the netlist and the SPEF. The project's own constraint files
+(``constraints/``) need the sign-off command's SDC procedures to read.
+
+The pin order is read from the routed DEF and checked against the port tables
+of ``doc/interface.rst`` and the pin sides and layers of
+``doc/integration.rst``. ``make handoff-selftest`` and
+``make view-check-selftest`` show both checks failing on damaged inputs.

@@ -8,49 +8,52 @@ patches of those frames, and resamples the result to Bayer with a white-guided
 5x5 kernel. It is one flat level, `rmsc`, built on ASAP7 for 1.1 GHz under a
 15-year aging grade, with ten SRAM macros.
 
-![Placed rmsc](doc/layout.png)
+The layout of commit 681e37c is signed off by the whole sign-off run c19.
 
-The picture shows the placed design of runs b11 and b12 (`make image`): the
-tile buffer at the north-west, the two window bank columns with the vector
-row buffer between them, the two patch buffers, and the north strip of port
-flops under the 670 north pins.
+![Routed rmsc](doc/layout.png)
+
+The picture shows the routed layout of run c19: the tile buffer at the
+north-west, the two window bank columns with the vector row buffer between
+them, the two patch buffers, and the north strip of port flops under the 670
+north pins.
 
 ## Targets and results
 
-Figures come from the whole sign-off run b12 (`make signoff`, layout of
-commit d42393d, RTL frozen at 7ff1109) unless the row names another run.
-Power and IR figures rest on abstract SRAM models and are estimates. The
-design is one flat level, so the sign-off timing is already flat timing.
+Figures come from the whole sign-off run c19 (`signoff run` with `--record`
+and `make own-checks`, layout of commit 681e37c) unless the row names another
+run. Power and IR figures rest on abstract SRAM models and are estimates. The design is one flat level,
+so the sign-off timing is already flat timing.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C with OCV and aging | 909 ps, slack >= 0 | +19.6 ps (TT +226, FF +284) | b12 |
-| hold at FF with the clock aging derate | slack >= 0 | +2.5 ps | b12 |
-| AHB-Lite clock, 533 MHz | 1,876 ps | met (in the setup figure above) | b12 |
-| scan shift, 100 MHz | setup and hold >= 0 | +1,364 ps, +2.5 ps | b12 |
-| grade derates in force at SS, TT and FF | 5% OCV, 10% SRAMs, 4% and 3% aging | 30 of 30 (`make grade-derates`) | ci3 |
-| steady-state cycles per 16x16 block | at most 256 | 256 | bench, b12 |
-| row start-up cost | within the 10% allowance | 1.27% of a 120-block row | ci3 |
-| cells | about 50,000 | 44,518 synthesized, 60,409 placed | b12 |
-| SLVT share | at most 32% | 7.4% (synthesized netlist) | ci3 |
-| outline | 1.6:1, long edge north | 214.704 x 134.190 um die, 210.384 x 129.870 um core | b12 |
-| utilization, routed | 52% within one point | 52.9% | b12 |
-| clock transition / data transition | 60 ps / 120 ps | 32.5 ps at TT; no pin over either limit | b12 |
-| clock trunk on M6/M7 | at least 95% | 99.0% (`make check-trunk`) | b11 |
-| signal layers / supply layers | M1 to M7 / M8 and M9 | M2 to M7 / M8 and M9 | b12 |
-| static IR drop, fed at the SoC bump array | at most 3% per rail | 8.9% VDD, 7.9% VSS (estimate) **open** | b12 |
-| power, workload activity | none stated | 67.2 mW, 42.4 mW of it SRAMs (estimate) | b12 |
-| DRC, LVS, router markers | none | 0, pass, 0 | b12 |
-| SRAM input hold cells | about 2,000 budgeted | 150 to 480 of about 1,250 hold cells | b11 |
-| coverage | 90% lines and branches | 99.0% lines, 98.0% branches | b12 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | b12 |
-| scan chains | every chain shifts | 16 chains, 1,536 bits, 0 wrong (`make check-scan`) | b11 |
-| four-state reset | no control output unknown after reset | 95 of 95 (`make fourstate`) | ci3 |
+| core clock, setup at SS 0.63 V 100 C with OCV and aging | 909 ps, slack >= 0 | +23.3 ps (TT +208, FF +275) | c19 |
+| hold at FF with the clock aging derate | slack >= 0 | +4.7 ps (inputs at least +7.4 ps) | c19 |
+| AHB-Lite clock, 533 MHz | 1,876 ps | met (in the setup figure above) | c19 |
+| scan shift, 100 MHz | setup and hold >= 0 | +1,271 ps, +4.7 ps | c19 |
+| grade derates in force at SS, TT and FF | 5% OCV, 10% SRAMs, 4% and 3% aging | 30 of 30 (`make grade-derates`) | c19 |
+| steady-state cycles per 16x16 block | at most 256 | 256 | c19 |
+| row start-up cost | within the 10% allowance | 1.27% of a 120-block row | c19 |
+| cells | about 50,000 | 44,518 synthesized, 60,726 placed | c19 |
+| SLVT share | at most 32% | 5.35% of the routed cells (`make slvt-routed`) | c19 |
+| outline | 1.6:1, long edge north, die area fixed at 28,811 um2 | 214.704 x 134.190 um die, 210.384 x 129.870 um core | c19 |
+| utilization, routed | 52% within one point | 52.98% | c19 |
+| clock transition / data transition | 60 ps / 120 ps | 31.4 ps at TT; no pin over either limit | c19 |
+| clock trunk on M6/M7 | at least 95% | 99.0% (`make check-trunk`) | c19 |
+| signal layers / supply layers | M1 to M7 / M8 and M9 | M2 to M7 / M8 and M9 | c19 |
+| static IR drop, fed at the SoC bump array | at most 3% per rail | 1.11% VDD, 1.18% VSS (estimate) | c19 |
+| power, workload activity | none stated | 67.5 mW, 42.4 mW of it SRAMs (estimate) | c19 |
+| DRC, LVS, router markers | none | 0, pass, 0 | c19 |
+| timing views against the block | within 4 ps a port group | 3.1 ps at most (`make view-check`) | c19 |
+| coverage | 90% lines and branches | 99.0% lines, 98.0% branches | c19 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | c19 |
+| scan chains | every chain shifts | 16 chains, 1,536 bits, 0 wrong (`make check-scan`) | c19 |
+| four-state reset | no control output unknown after reset | 95 of 95 (`make fourstate`) | c19 |
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run b12 ends SIGNOFF
-OPEN: 27 checks pass and one stands open in `signoff/pending`.
+The design is **signed off**: run c19 ends with SIGNOFF PASS (28 checks
+pass, and frozen, antenna, rebuilt, levels, faults and record are not
+applicable), and the project's own checks pass.
 
 Closed:
 
@@ -60,24 +63,30 @@ Closed:
   final netlist and its comparison with the RTL pass.
 - Timing in both modes at SS, TT and FF, clock slew and skew, port budgets,
   electrical limits, constraints and exceptions.
-- Placement, routing, grid, DRC and LVS of the routed GDS.
+- Static IR drop at the SoC bump array, with the grid of `doc/spec.rst`
+  (Power grid), and power at the workload.
+- Placement, routing, grid, DRC and LVS of the routed GDS, on the outline
+  fixed at RTL freeze.
 - The project's own checks: floorplan and pin order, scan chains and their
-  shift, routed utilization, trunk layers, SLVT share, grade derates,
-  four-state reset and start-up cost.
+  shift, routed utilization, trunk layers, SLVT share of the routed netlist,
+  grade derates, four-state reset, start-up cost, the drop map, the hand-off
+  pin order and the timing views against the block, each with a self-test.
 
-Open:
+Open and watched:
 
-- The static IR drop fed at the SoC bump array is 8.9% on VDD and 7.9% on
-  VSS against 3%. The grid's M8 straps are too thin to carry current between
-  the M9 straps that the bumps do not cover (`runs/backend.rst`).
-- Hold at FF is met by 2.5 ps and routed utilization lies near the top of its
-  band (52.8 to 53.2% from run to run), so both are watched in every run.
+- Routed utilization is 52.98%, inside its band by 0.02 point. The causes and
+  the attempts to lower it are in `runs/closure.rst`, and a change of
+  netlist or flow can take it over.
+- Hold at FF is met by 4.7 ps inside the block and at least 7.4 ps at the
+  inputs. A top level that times the block flat may read a few ps less.
 - Three mutants survive that no test at the ports can reach (the reasons are
   in `tests/bench.rst`).
-- Placement pulls the fill and resample logic west, so the east fifth of the
-  core under the output pins stays nearly empty.
+- Power, the IR drop and the paths through the SRAMs rest on abstract SRAM
+  models and are estimates.
 
-The RTL is frozen at commit 7ff1109 (`runs/freeze.rst`).
+The RTL is frozen at commit 7ff1109 (`runs/freeze.rst`). No limit in
+`signoff/rmsc.limits.toml` misstates the requirements, and `signoff/pending`
+is empty.
 
 ## Building and testing
 
@@ -93,23 +102,28 @@ placed netlist against the RTL, and the early sign-off of the placed DEF.
 | `make synth` | synthesizes `rtl/` at 909 ps into `build/synth/rmsc.v` |
 | `make place` | floorplan, power grid, scan swap, placement and chain stitching into `build/pnr/` |
 | `make cts route finish gds` | clock tree, routing, fill and GDS |
-| `make signoff` | the whole sign-off run on the routed design |
-| `make image` | redraws `doc/layout.png` from the placed DEF |
+| `make signoff` | the whole sign-off run on the routed design, then the project's own checks |
+| `make handoff` | the hand-off folder `build/handoff/` (`doc/handoff.rst`), after `make signoff` |
+| `make view-check` | the timing views against the routed block at SS and FF |
+| `make image` | redraws `doc/layout.png` from the routed DEF |
 
-You need the installed sign-off command `signoff`, the tools named in
-`tools/README.rst` (which holds every tool-specific command), OpenROAD,
-KLayout, Verilator and Python 3. `build/` holds every product, and each
-stage reruns only when the content of its inputs changes.
+You need the installed sign-off command `signoff`, which is the project's
+sign-off, the tools named in `tools/README.rst` (which holds every
+tool-specific command), OpenROAD, KLayout, Verilator and Python 3. `build/`
+holds every product, and each stage reruns only when the content of its
+inputs changes. From an empty `build/`, `make signoff` takes about 45 minutes
+and up to 36 GB.
 
 ## Documents
 
 | file | contents |
 |---|---|
-| `doc/spec.rst` | the specification: function, arithmetic, memories, clocks, resets, floorplan |
+| `doc/spec.rst` | the specification: function, arithmetic, memories, clocks, resets, floorplan, power grid |
 | `doc/interface.rst` | ports, registers and the outcome where requests meet |
 | `doc/units.rst` | each RTL unit's signals |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
-| `doc/integration.rst` | notes for the SoC team: pins, resets, DMA, bump array, scan |
+| `doc/integration.rst` | notes for the SoC team: pins, clocks, hold at the ports, resets, DMA, bump array and IR, power, scan, views |
+| `doc/handoff.rst` | the hand-off items and the make command of each |
 | `tests/bench.rst` | the testbench runs and what each covers |
-| `runs/` | the run table (`runs.csv`) and the records of decisive runs |
+| `runs/` | the run table (`runs.csv`) and the records of decisive runs, `closure.rst` and `release.rst` last |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
