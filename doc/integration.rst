@@ -4,8 +4,8 @@ Mudstone-RMSC integration notes
 These notes are for the SoC team that places ``rmsc`` twice beside the ISP's
 DMA block. The ports and registers are in ``doc/interface.rst``, and the files
 that you receive are listed in ``doc/handoff.rst``. Figures measured on the
-layout come from the whole sign-off run c19 (commit 681e37c) unless a table
-names another run.
+layout come from the release run r1 (commit 77825f1), whose layout is the same
+as that of run c19, unless a table names another run.
 
 Placement and pins
 ------------------
@@ -19,7 +19,7 @@ routing off M8 and M9 over the block.
 
 On the north edge each stream has its data bits first, LSB westmost, then its
 ``valid`` and its ``ready``. The x figures are pin centres measured from the
-die's west edge in run c19.
+die's west edge in run r1.
 
 ======  ====  =====  ==============
 stream  pins  layer  x (um)
@@ -36,7 +36,7 @@ vec     34    M5     205.8 to 212.5
 The west pins run from north to south in the order of the west edge table of
 ``doc/interface.rst``, each bus with bit 0 northmost, and alternate between
 M4 and M6. The y figures are pin centres measured from the die's south edge
-in run c19.
+in run r1.
 
 =====================================================  ====  =============
 ports                                                  pins  y (um)
@@ -73,7 +73,7 @@ clock     port registers  SS     TT     FF     largest offset from the mean
 ========  ==============  =====  =====  =====  ============================
 
 All values are in ps from the clock pin, at the SS, TT and FF corners of run
-c19. The inputs are timed as driven by a ``BUFx2_ASAP7_75t_L`` and the outputs
+r1. The inputs are timed as driven by a ``BUFx2_ASAP7_75t_L`` and the outputs
 with a 5 fF load (``constraints/rmsc_ports.tcl``). Your drivers must be at
 least that strong and your loads no heavier.
 
@@ -82,7 +82,7 @@ Hold margin at the ports
 
 The constraints give every input and output a minimum delay of 0 from the
 mean clock arrival. The margins below are the hold slack left at the ports in
-run c19, after the 8 ps hold uncertainty, from the hand-off's timing sessions
+run r1, after the 8 ps hold uncertainty, from the hand-off's timing sessions
 (``timing/port_groups.txt``). An input may change up to its margin before the
 clock reaches the block's port registers, and an output keeps its old value
 for at least its margin after that.
@@ -175,7 +175,7 @@ testbench latency  median  mean   longest  frame cycles
 =================  ======  =====  =======  ============
 
 The figures are cycles between consecutive blocks of one block row, from the
-testbench of run c19. All three frames matched the model. At 600 cycles a
+testbench of run r1. All three frames matched the model. At 600 cycles a
 block takes 14% longer on average, and at 800 cycles 30% longer.
 
 Power and IR drop
@@ -195,7 +195,7 @@ block, and the SoC's own drop down to the bumps comes on top of the block's.
 The block's grid joins the M1 and M2 rails through single-cut stacks to
 0.16 um M7 straps, and these to a mesh of 2.0 um M8 and M9 straps, 6.0 um
 apart for each net. Its drop budget is derived in ``doc/spec.rst`` (Power
-grid). Its worst drop in run c19:
+grid). Its worst drop in run r1:
 
 ========================================  ============================  ======================================
 figure                                    VDD                           VSS
@@ -203,6 +203,7 @@ figure                                    VDD                           VSS
 worst static drop, fed at the bump array  1.11%, 7.8 mV                 1.18%, 8.3 mV
 where                                     a buffer at (149.6, 50.0) um  pins of window bank 1, (77.9, 79.1) um
 feed points under the 16 um pads          230                           207
+fed over every M9 strap instead (c21)     0.94%, 6.6 mV                 0.80%, 5.6 mV
 ========================================  ============================  ======================================
 
 The block's own drop takes 1.2 of the 3 points. The rest covers the SRAM
@@ -213,7 +214,7 @@ added to the block's.
 tables, with the bumps and the worst point marked, into ``build/signoff/rmsc/drop_map.png``.
 
 The power figures below come from the workload run of the testbench in mode
-``func`` at TT, in run c19.
+``func`` at TT, in run r1.
 
 ==========  ====  =======================================================
 part        mW    source
@@ -236,7 +237,7 @@ Scan
 
 Each flop is on one of 16 scan chains, and each chain stays within one clock
 domain. The chain lengths come from the scan stitching of the layout of run
-c19.
+r1.
 
 =======  ========  =====  =============
 chains   clock     flops  pattern out
@@ -257,7 +258,7 @@ To shift:
 
 In ``test_mode`` the ``rst_n`` synchronizer is bypassed, so that the reset is
 controlled from its pin during capture. ``make check-scan`` shifts a pattern
-through the chains of the routed netlist in the simulator, and in run c19 it
+through the chains of the routed netlist in the simulator, and in run r1 it
 checked 1,536 bits on the 16 chains with none wrong.
 
 What the timing views leave out
@@ -268,7 +269,7 @@ The Liberty views of ``rmsc`` (``rmsc_ss.lib``, ``rmsc_tt.lib`` and
 ``func``, one corner a session, from the constraints without the driving cell.
 ``make view-check`` times each port group through the SS and FF views against
 the port budgets and compares the slack with the routed block's own timing.
-In run c19 every group agreed within 3.1 ps, against a tolerance of 4 ps, once
+In run r1 every group agreed within 3.1 ps, against a tolerance of 4 ps, once
 you add what the views leave out:
 
 1. The clock-to-output arcs carry no derates. Put the corner's cell derates

@@ -31,14 +31,15 @@ track each. The feed points now tile the M9 straps under each 16 um pad in
 2 um squares (230 on VDD, 207 on VSS), where b12 took one point a strap at
 the pad's centre.
 
-=====  ==========================  ================  ================  =====================================
-run    grid                        VDD               VSS               worst point (VDD, VSS)
-=====  ==========================  ================  ================  =====================================
-b12    old                         8.85%, 62.0 mV    7.95%, 55.6 mV    logic between the window bank columns
-c2     new                         1.16%, 8.1 mV     0.89%, 6.2 mV     clock tree buffers
-c18    new                         1.23%, 8.6 mV     1.03%, 7.2 mV     clock tree buffers
-c19    SRAM stacks of four rows    1.11%, 7.8 mV     1.18%, 8.3 mV     a buffer, a window bank's pins
-=====  ==========================  ================  ================  =====================================
+===  ========================  ==============  ==============  =====================================
+run  grid                      VDD             VSS             worst point (VDD, VSS)
+===  ========================  ==============  ==============  =====================================
+b12  old                       8.85%, 62.0 mV  7.95%, 55.6 mV  logic between the window bank columns
+c2   new                       1.16%, 8.1 mV   0.89%, 6.2 mV   clock tree buffers
+c18  new                       1.23%, 8.6 mV   1.03%, 7.2 mV   clock tree buffers
+c19  SRAM stacks of four rows  1.11%, 7.8 mV   1.18%, 8.3 mV   a buffer, a window bank's pins
+c21  c19 fed over every strap  0.94%, 6.6 mV   0.80%, 5.6 mV   the same buffer, a matcher flop
+===  ========================  ==============  ==============  =====================================
 
 .. image:: drop_map_c19.png
 
@@ -47,7 +48,11 @@ buffer (``_073375_`` at 149.6, 50.0 um), 35 um from the nearest bump, whose
 current enters the rails through the nearest stacks. The worst VSS point is
 a pin of window bank 1 (77.9, 79.1 um), where the bank's 1.5 mW estimate
 enters through its stacks. Both rails stay under 1.2% against the 3% limit,
-so 1.8 points are left for the SRAM power estimate. The sign-off lines:
+so 1.8 points are left for the SRAM power estimate. Fed over all 35 M9
+straps of each net (c21, the power and ir checks on the layout of c19 with
+no feed points), the drop is 0.94% and 0.80%, so the spread from the pads
+adds 1.2 to 2.7 mV and the rest lies in the stacks, rails and SRAM pins
+under the mesh. The sign-off lines of c19:
 
 .. code-block:: text
 
@@ -82,16 +87,16 @@ sits at 52% of the core width, and its pins at 78 to 100%. The table gives the
 mean x of each unit's placed cells as a share of the core width, and the
 routed figures of each density with the same flow.
 
-=====  =====  ====  ========  =====  =====  =======  ======  ====  ======
-run    dens.  fill  resample  Bayer  white  vectors  WNS ps  hold  util
-=====  =====  ====  ========  =====  =====  =======  ======  ====  ======
-c1     0.90   55%   27%       87%    52%    74%      27.0    3.0   52.82%
-c12    0.85   55%   28%       86%    54%    74%      31.5    4.0   52.75%
-c11    0.80   55%   27%       88%    65%    85%      14.9    5.4   52.86%
-c6     0.75   58%   34%       91%    73%    87%      12.1    5.8   52.95%
-c17    0.70   64%   42%       93%    87%    86%      25.0    2.7   52.99%
-c2     0.60   67%   44%       92%    89%    90%      17.1    -1.0  53.21%
-=====  =====  ====  ========  =====  =====  =======  ======  ====  ======
+===  =====  ====  ========  =====  =====  =======  ======  ====  ======
+run  dens.  fill  resample  Bayer  white  vectors  WNS ps  hold  util
+===  =====  ====  ========  =====  =====  =======  ======  ====  ======
+c1   0.90   55%   27%       87%    52%    74%      27.0    3.0   52.82%
+c12  0.85   55%   28%       86%    54%    74%      31.5    4.0   52.75%
+c11  0.80   55%   27%       88%    65%    85%      14.9    5.4   52.86%
+c6   0.75   58%   34%       91%    73%    87%      12.1    5.8   52.95%
+c17  0.70   64%   42%       93%    87%    86%      25.0    2.7   52.99%
+c2   0.60   67%   44%       92%    89%    90%      17.1    -1.0  53.21%
+===  =====  ====  ========  =====  =====  =======  ======  ====  ======
 
 WNS and hold are the flow's figures in ps on the extracted wires. Regions
 fared worse than a density. Holding the flops of fill, resample and the
@@ -113,16 +118,16 @@ left out of the outline's derivation. The growth, measured on c2 and on e1
 (the floorplan of c2 placed without timing and repaired for slew, load and
 fanout alone):
 
-============================================  ======  ======
-stage                                         um2     points
-============================================  ======  ======
-scan flops for plain flops                    +644    2.4
-electrical repair at placement (120 ps slew)  +395    1.4
-timing repair at placement (rebuffering)      +500    1.8
-port buffers, 727 cells                       +64     0.23
-hold cells at the tree, about 1,150           +85     0.31
-clock tree, gates and later repairs           +30     0.11
-============================================  ======  ======
+============================================  ====  ======
+stage                                         um2   points
+============================================  ====  ======
+scan flops for plain flops                    +644  2.4
+electrical repair at placement (120 ps slew)  +395  1.4
+timing repair at placement (rebuffering)      +500  1.8
+port buffers, 727 cells                       +64   0.23
+hold cells at the tree, about 1,150           +85   0.31
+clock tree, gates and later repairs           +30   0.11
+============================================  ====  ======
 
 Spending setup slack on area (c4) and a lower price of period in area (c5)
 changed the placed area by under 0.2% and cost 30 to 60 ps. A high effort
@@ -181,10 +186,10 @@ which a top level reads as the block does. The inputs keep the margin above.
 What was not run, and what to try next
 --------------------------------------
 
-The drop with one feed point per strap at each pad's centre, as in b12, and
-the drop fed over every strap were not run on the new grid. The flow's runs
-c3 to c17 and c20 stopped where ``runs/runs.csv`` says, and only c2, c18 and
-c19 went through the IR check. Utilization is the item nearest its bound:
+The drop with one feed point per strap at each pad's centre, as in b12, was
+not run on the new grid. The flow's runs c3 to c17 and c20 stopped where
+``runs/runs.csv`` says, and only c2, c18, c19 and c21 went through the IR
+check. Utilization is the item nearest its bound:
 the next step would be to cut the hold cells at the SRAM inputs, whose count
 swings by 470 cells between runs, by placing the SRAM clock gates for useful
 skew, and to move the internal hold margin from 2 to 4 ps once that area is

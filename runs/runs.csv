@@ -43,3 +43,5 @@ e1,a8f6f41,place,,,,,,7422.9,53380,floorplan of c2 placed without timing and rep
 c18,3209c9e,signoff,31.9,0.0,0.1,98,137,8031.7,60729,whole sign-off of c17: 27 checks pass and IR 1.23% VDD and 1.03% VSS; drc fails on 109 M6 width and 28 V7 enclosure markers at the SRAM grid stacks (62 windows); record fails on wire length; scan input hold 0.13 ps at FF
 c19,681e37c,signoff,23.3,0.0,4.7,18,0,8030.7,60726,whole sign-off with --record: SIGNOFF PASS with 28 checks; IR 1.11% VDD and 1.18% VSS; utilization 52.98%; SLVT 5.35%
 c20,681e37c,route,16.5,0.0,7.3,6,4,8068.1,61427,as c19 with taps 50 um apart: 481 fewer taps but 564 SRAM hold cells against 92 and utilization 53.05%; not taken
+c21,681e37c,signoff,,,,,,8030.7,60726,power and ir checks of c19 fed over all 35 M9 straps of each net instead of the bump array: 0.94% VDD and 0.80% VSS
+r1,77825f1,signoff,23.3,0.0,4.7,18,0,8030.7,60726,release run from a clean checkout with an empty build: make signoff (SIGNOFF PASS with 29 checks and the own checks) and make handoff; layout identical to c19

@@ -8,52 +8,54 @@ patches of those frames, and resamples the result to Bayer with a white-guided
 5x5 kernel. It is one flat level, `rmsc`, built on ASAP7 for 1.1 GHz under a
 15-year aging grade, with ten SRAM macros.
 
-The layout of commit 681e37c is signed off by the whole sign-off run c19.
+This is **release 1.0**, commit 77825f1, built and signed off by run
+r1 from a clean checkout with an empty `build/`.
 
 ![Routed rmsc](doc/layout.png)
 
-The picture shows the routed layout of run c19: the tile buffer at the
+The picture shows the routed layout of run r1: the tile buffer at the
 north-west, the two window bank columns with the vector row buffer between
 them, the two patch buffers, and the north strip of port flops under the 670
 north pins.
 
 ## Targets and results
 
-Figures come from the whole sign-off run c19 (`signoff run` with `--record`
-and `make own-checks`, layout of commit 681e37c) unless the row names another
-run. Power and IR figures rest on abstract SRAM models and are estimates. The design is one flat level,
+Figures come from the release run r1 (`make signoff` and `make handoff` on
+commit 77825f1) unless the row names another run. Power and IR figures
+rest on abstract SRAM models and are estimates. The design is one flat level,
 so the sign-off timing is already flat timing.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C with OCV and aging | 909 ps, slack >= 0 | +23.3 ps (TT +208, FF +275) | c19 |
-| hold at FF with the clock aging derate | slack >= 0 | +4.7 ps (inputs at least +7.4 ps) | c19 |
-| AHB-Lite clock, 533 MHz | 1,876 ps | met (in the setup figure above) | c19 |
-| scan shift, 100 MHz | setup and hold >= 0 | +1,271 ps, +4.7 ps | c19 |
-| grade derates in force at SS, TT and FF | 5% OCV, 10% SRAMs, 4% and 3% aging | 30 of 30 (`make grade-derates`) | c19 |
-| steady-state cycles per 16x16 block | at most 256 | 256 | c19 |
-| row start-up cost | within the 10% allowance | 1.27% of a 120-block row | c19 |
-| cells | about 50,000 | 44,518 synthesized, 60,726 placed | c19 |
-| SLVT share | at most 32% | 5.35% of the routed cells (`make slvt-routed`) | c19 |
-| outline | 1.6:1, long edge north, die area fixed at 28,811 um2 | 214.704 x 134.190 um die, 210.384 x 129.870 um core | c19 |
-| utilization, routed | 52% within one point | 52.98% | c19 |
-| clock transition / data transition | 60 ps / 120 ps | 31.4 ps at TT; no pin over either limit | c19 |
-| clock trunk on M6/M7 | at least 95% | 99.0% (`make check-trunk`) | c19 |
-| signal layers / supply layers | M1 to M7 / M8 and M9 | M2 to M7 / M8 and M9 | c19 |
-| static IR drop, fed at the SoC bump array | at most 3% per rail | 1.11% VDD, 1.18% VSS (estimate) | c19 |
-| power, workload activity | none stated | 67.5 mW, 42.4 mW of it SRAMs (estimate) | c19 |
-| DRC, LVS, router markers | none | 0, pass, 0 | c19 |
-| timing views against the block | within 4 ps a port group | 3.1 ps at most (`make view-check`) | c19 |
-| coverage | 90% lines and branches | 99.0% lines, 98.0% branches | c19 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | c19 |
-| scan chains | every chain shifts | 16 chains, 1,536 bits, 0 wrong (`make check-scan`) | c19 |
-| four-state reset | no control output unknown after reset | 95 of 95 (`make fourstate`) | c19 |
+| core clock, setup at SS 0.63 V 100 C with OCV and aging | 909 ps, slack >= 0 | +23.3 ps (TT +208, FF +275) | r1 |
+| hold at FF with the clock aging derate | slack >= 0 | +4.7 ps (inputs at least +7.4 ps) | r1 |
+| AHB-Lite clock, 533 MHz | 1,876 ps | met (in the setup figure above) | r1 |
+| scan shift, 100 MHz | setup and hold >= 0 | +1,271 ps, +4.7 ps | r1 |
+| grade derates in force at SS, TT and FF | 5% OCV, 10% SRAMs, 4% and 3% aging | 30 of 30 (`make grade-derates`) | r1 |
+| steady-state cycles per 16x16 block | at most 256 | 256 | r1 |
+| row start-up cost | within the 10% allowance | 1.27% of a 120-block row | r1 |
+| cells | about 50,000 | 44,518 synthesized, 60,726 placed | r1 |
+| SLVT share | at most 32% | 5.35% of the routed cells (`make slvt-routed`) | r1 |
+| outline | 1.6:1, long edge north, die area fixed at 28,811 um2 | 214.704 x 134.190 um die, 210.384 x 129.870 um core | r1 |
+| utilization, routed | 52% within one point | 52.98% | r1 |
+| clock transition / data transition | 60 ps / 120 ps | 31.4 ps at TT; no pin over either limit | r1 |
+| clock trunk on M6/M7 | at least 95% | 99.0% (`make check-trunk`) | r1 |
+| signal layers / supply layers | M1 to M7 / M8 and M9 | M2 to M7 / M8 and M9 | r1 |
+| static IR drop, fed at the SoC bump array | at most 3% per rail | 1.11% VDD, 1.18% VSS (estimate) | r1 |
+| power, workload activity | none stated | 67.5 mW, 42.4 mW of it SRAMs (estimate) | r1 |
+| DRC, LVS, router markers | none | 0, pass, 0 | r1 |
+| timing views against the block | within 4 ps a port group | 3.1 ps at most (`make view-check`) | r1 |
+| coverage | 90% lines and branches | 99.0% lines, 98.0% branches | r1 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r1 |
+| scan chains | every chain shifts | 16 chains, 1,536 bits, 0 wrong (`make check-scan`) | r1 |
+| four-state reset | no control output unknown after reset | 95 of 95 (`make fourstate`) | r1 |
 
 ## Status
 
-The design is **signed off**: run c19 ends with SIGNOFF PASS (28 checks
-pass, and frozen, antenna, rebuilt, levels, faults and record are not
-applicable), and the project's own checks pass.
+The design is **signed off**. The release run r1 ends with SIGNOFF PASS
+(28 checks pass, and frozen, antenna, rebuilt, levels, faults and record are
+not applicable), the project's own checks pass, and the release bars
+(`signoff run signoff/rmsc.toml --release`) pass as well (`runs/release.rst`).
 
 Closed:
 
@@ -70,7 +72,8 @@ Closed:
 - The project's own checks: floorplan and pin order, scan chains and their
   shift, routed utilization, trunk layers, SLVT share of the routed netlist,
   grade derates, four-state reset, start-up cost, the drop map, the hand-off
-  pin order and the timing views against the block, each with a self-test.
+  pin order and the timing views against the block. Most have a self-test
+  that damages their input, and the utilization check failed on run c20.
 
 Open and watched:
 
