@@ -45,3 +45,4 @@ c19,681e37c,signoff,23.3,0.0,4.7,18,0,8030.7,60726,whole sign-off with --record:
 c20,681e37c,route,16.5,0.0,7.3,6,4,8068.1,61427,as c19 with taps 50 um apart: 481 fewer taps but 564 SRAM hold cells against 92 and utilization 53.05%; not taken
 c21,681e37c,signoff,,,,,,8030.7,60726,power and ir checks of c19 fed over all 35 M9 straps of each net instead of the bump array: 0.94% VDD and 0.80% VSS
 r1,77825f1,signoff,23.3,0.0,4.7,18,0,8030.7,60726,release run from a clean checkout with an empty build: make signoff (SIGNOFF PASS with 29 checks and the own checks) and make handoff; layout identical to c19
+ci4,0e6d602,place,35.8,0.0,-2.4,,,7881.7,59650,CI run in a clean clone with an empty HOME: function checks, grade derates, synthesis, placement, constraint and floorplan checks with self-tests, equivalence and early sign-off pass in 8 min 52 s
