@@ -168,3 +168,101 @@ and the flow's checks.
        ``rst_n`` asserts. Only a START written after that is kept.
      - Run ``resets``: ``rst_n`` with a START queued, and with its
        acknowledge in flight.
+
+Release 1.1
+-----------
+
+Release 1.1 adds FRAME_CYCLES at 0x028 and REVISION in ID bits 7..4. Before the
+patch was made, the change was reviewed by a review that had no part in it and
+was given only the requirements, the specification and the change. It worked
+the resets alone and mid-frame, a START pending at a frame's end, the crossing
+into ``hclk`` and saturation, cycle by cycle, in the project testbench and in
+a testbench of ``rmsc_regs`` and ``rmsc_cdc`` whose synchronizers may pass a
+changed input one cycle late, as a metastable first stage can. Its findings
+E1 to E8 follow. The checks named here are in ``tests/bench.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - With a START pending at a frame's end, ``ack`` and ``done_toggle``
+       leave ``clk`` on one edge. If the acknowledge reaches ``hclk`` first,
+       the old frame's done event clears BUSY while the new frame runs, and
+       that frame's FRAME_DONE, FRAME_COUNT and FRAME_CYCLES are lost. A START
+       written after ``hresetn`` that is pending at the end of a frame started
+       before it gives the same loss. Present in release 1.0.
+     - serious
+     - ``hclk`` remembers an acceptance seen before the done event of the
+       frame ahead of it and keeps BUSY over that event. ``clk`` sends no
+       done toggle for a frame accepted before ``hresetn``.
+     - Crossing check, cases ``pending`` and ``hreset_mid`` with the late
+       synchronizer, 40 seeds each; without the fix 10 to 15 of 40 seeds
+       fail. The pending START step of runs ``workload``, ``stalls`` and
+       ``latency``.
+   * - E2
+     - A 3840x2160 frame of both cameras takes about 16.76 million cycles
+       without stalls, 0.09% under the 24-bit saturation at 16,777,215,
+       while the frame time at 60 fps is 18.33 million cycles. Any product
+       frame with more than about 0.1% stalls reads 0xFFFFFF, so software
+       cannot tell a frame within its budget from one that overran it.
+     - serious
+     - None in release 1.1, which implements the 24 bits as requested. A
+       25-bit field or a count in units of two cycles would cover the budget,
+       and either needs the customer's decision. Listed as open.
+     - Unit check: frames of 0xFFFFFE, 0xFFFFFF and 2^24 + 6 cycles.
+   * - E3
+     - The outcome of ``rst_n`` near a frame's end had no stated window.
+     - minor
+     - The specification states the window (two ``clk`` cycles before the
+       last transfer to four ``hclk`` cycles after it), inside which either
+       FRAME_DONE with the new count or FRAME_ABORTED with the old one is
+       reported.
+     - Crossing check, case ``rst_end``: ``rst_n`` from four cycles before
+       the frame's end to ten after it, both synchronizer models. Either
+       outcome must come with its own count and FRAME_COUNT.
+   * - E4
+     - The port relation of FRAME_CYCLES did not say after what the first
+       ``tile_ready`` is counted, and counted cycles where transfers are
+       edges.
+     - minor
+     - The specification counts ``clk`` edges from the first with
+       ``tile_ready`` at 1 after the previous frame's last transfer.
+     - Every run: the DMA model counts each frame at the ports and compares
+       FRAME_CYCLES after each frame reported done.
+   * - E5
+     - FRAME_CYCLES loads on every reported frame, also while FRAME_DONE is
+       still set, so "the edge that sets FRAME_DONE" was not defined.
+     - minor
+     - The specification ties the update to the edge on which FRAME_COUNT
+       counts the frame.
+     - Crossing check, case ``pending``: two frames without a clear of
+       FRAME_DONE, FRAME_COUNT 2 and the second frame's count.
+   * - E6
+     - The release 1.0 testbench fails three ID checks on the new RTL and
+       lists 0x028 as an unmapped address.
+     - minor
+     - The testbench patch of release 1.1 updates the ID value and the
+       address map.
+     - Run ``ahb``.
+   * - E7
+     - The change adds 74 flops, one of them a second crossing of held data
+       (``cycle_hold`` into ``hclk``), and leaves the scan and flop figures
+       of the specification out of date.
+     - minor
+     - The specification gives the new figures. The ECO's sign-off
+       configuration lists ``u_cdc.cycle_hold`` as qualified data, and the
+       constraints of release 1.0 already bound every path between the
+       clocks.
+     - The sign-off's crossings and timing checks of ``rmsc_eco1``.
+   * - E8
+     - The change also widens the first column of the west edge port table,
+       which was malformed in release 1.0. The content is unchanged.
+     - note
+     - Kept, as a correction of the document alone.
+     - The document build reads the table without a warning.

@@ -80,29 +80,29 @@ bits       field
 West edge
 ~~~~~~~~~
 
-================  =========  ==================  ===========  =======================================
-port              direction  width               budget (ps)  meaning
-================  =========  ==================  ===========  =======================================
-``clk``           in         1                                core clock, 909 ps
-``rst_n``         in         1                   none         core reset, active low, asynchronous
-``hclk``          in         1                                AHB-Lite clock, 1,876 ps
-``hresetn``       in         1                   1,030        AHB-Lite reset, active low, synchronous to ``hclk``
-``ahb_hsel``      in         1                   1,030
-``ahb_haddr``     in         12                  1,030
-``ahb_htrans``    in         2                   1,030
-``ahb_hwrite``    in         1                   1,030
-``ahb_hsize``     in         3                   1,030
-``ahb_hwdata``    in         32                  1,030
-``ahb_hready``    in         1                   1,030
-``ahb_hreadyout`` out        1                   1,030
-``ahb_hresp``     out        1                   1,030
-``ahb_hrdata``    out        32                  1,030
-``irq``           out        1                   1,030        level, active high, on ``hclk``
-``scan_en``       in         1                   2,000        shift enable, 0 in ``func``
-``test_mode``     in         1                   static       1 in test, 0 in ``func``
-``scan_in``       in         16                  2,000        scan chain inputs, in ``shift``
-``scan_out``      out        16                  2,000        scan chain outputs, in ``shift``
-================  =========  ==================  ===========  =======================================
+==================  =========  ==================  ===========  =======================================
+port                direction  width               budget (ps)  meaning
+==================  =========  ==================  ===========  =======================================
+``clk``             in         1                                core clock, 909 ps
+``rst_n``           in         1                   none         core reset, active low, asynchronous
+``hclk``            in         1                                AHB-Lite clock, 1,876 ps
+``hresetn``         in         1                   1,030        AHB-Lite reset, active low, synchronous to ``hclk``
+``ahb_hsel``        in         1                   1,030
+``ahb_haddr``       in         12                  1,030
+``ahb_htrans``      in         2                   1,030
+``ahb_hwrite``      in         1                   1,030
+``ahb_hsize``       in         3                   1,030
+``ahb_hwdata``      in         32                  1,030
+``ahb_hready``      in         1                   1,030
+``ahb_hreadyout``   out        1                   1,030
+``ahb_hresp``       out        1                   1,030
+``ahb_hrdata``      out        32                  1,030
+``irq``             out        1                   1,030        level, active high, on ``hclk``
+``scan_en``         in         1                   2,000        shift enable, 0 in ``func``
+``test_mode``       in         1                   static       1 in test, 0 in ``func``
+``scan_in``         in         16                  2,000        scan chain inputs, in ``shift``
+``scan_out``        out        16                  2,000        scan chain outputs, in ``shift``
+==================  =========  ==================  ===========  =======================================
 
 ``rst_n`` must stay asserted for at least three ``hclk`` cycles, so that the
 ``hclk`` copy of it sees every pulse. The scan budgets hold against the 10 ns
@@ -139,7 +139,8 @@ offset        name              access  fields
 0x018         CONF_THRESHOLD    R/W     bits 7..0 (default 0x80)
 0x01C         GHOST_THRESHOLD   R/W     bits 7..0 (default 0x10)
 0x020         FRAME_COUNT       R       frames completed since ``hresetn``, 32 bits, wraps
-0x024         ID                R       bits 3..0 NUM_REFS, bits 31..16 0x524D
+0x024         ID                R       bits 3..0 NUM_REFS, bits 7..4 REVISION, bits 31..16 0x524D
+0x028         FRAME_CYCLES      R       bits 23..0 ``clk`` cycles of the last frame reported done, saturating
 ============  ================  ======  ===============================================================
 
 Unlisted bits read 0. ``irq`` is 1 while any bit of INT_STATUS and INT_ENABLE
@@ -151,6 +152,44 @@ is set in both.
   copy of it.
 - FRAME_SIZE values outside the ranges of the specification give an undefined
   frame. REFS_VALID values above ``NUM_REFS`` count as ``NUM_REFS``.
+- REVISION is 1 from release 1.1 on. Release 1.0 has no FRAME_CYCLES
+  register, reads 0 at 0x028 and 0 in REVISION.
+
+FRAME_CYCLES
+~~~~~~~~~~~~
+
+FRAME_CYCLES (release 1.1) lets software check each frame against its cycle
+budget. Bits 23..0 hold the number of ``clk`` cycles in which the core was busy
+with the last frame that FRAME_COUNT counted; bits 31..24 read 0. The first
+cycle counted is the one after the ``clk`` edge on which the core accepts the
+frame's START, and the last is the cycle in which the core detects the frame's
+end. A frame longer than 16,777,215 cycles reads 0xFFFFFF.
+
+- Seen at the ports, FRAME_CYCLES is the number of rising ``clk`` edges from
+  the first edge with ``tile_ready`` at 1 to the edge of the frame's last
+  transfer (the last of its Bayer, white plane and vector beats and patch
+  requests), both included, plus 3. The first edge is the first after the
+  previous frame's last transfer, or after START when the engine was idle,
+  since ``tile_ready`` first rises in the third cycle counted and the frame's
+  end is detected in the cycle after its last transfer.
+- The count crosses into ``hclk`` with the frame-done event. FRAME_CYCLES takes
+  the new value on the ``hclk`` edge on which FRAME_COUNT counts the frame and
+  FRAME_DONE is set, and only then. A read after FRAME_DONE is seen set
+  therefore returns the count of the last frame done. If software leaves
+  FRAME_DONE set over several frames, FRAME_COUNT tells it how many frames
+  ended since its last read.
+- It reads 0 after ``hresetn``, including while the retimed reset is low.
+- ``rst_n`` alone ends a running frame as FRAME_ABORTED: FRAME_CYCLES keeps the
+  count of the last frame done, and the next frame is counted from its own
+  acceptance.
+- ``hresetn`` alone clears FRAME_CYCLES to 0. The frame that the core
+  finishes after it is not reported, so FRAME_CYCLES stays 0 until the end of
+  a frame started after the reset.
+
+A frame's end and the acceptance of a START that was pending at it leave the
+``clk`` domain on the same edge, and their synchronizers may deliver them to
+``hclk`` in either order. Both orders give the same FRAME_DONE, FRAME_COUNT,
+FRAME_CYCLES and BUSY (release 1.1, finding E1 of ``doc/design_review.rst``).
 
 Where requests meet
 -------------------
@@ -169,6 +208,14 @@ W1C write of INT_STATUS in the cycle an event sets the same bit     the bit stay
 read directly after a write to the same register                    returns the written value (one wait state)
 write in the first cycle after ``hresetn`` ends                     taken
 read in the first cycle after ``hresetn`` ends                      returns the reset value
+read of FRAME_CYCLES in the cycle that it updates                   returns the old or the new value, never a mix of bits
+START pending at a frame's end                                      both frames are reported; each FRAME_CYCLES is its own frame's count
+``rst_n`` while a frame runs                                        FRAME_ABORTED sets; FRAME_CYCLES keeps the last frame done
+``rst_n`` near a frame's end                                        from two ``clk`` cycles before its last transfer to four ``hclk`` cycles after it, either FRAME_DONE with the new count or FRAME_ABORTED with FRAME_CYCLES unchanged
+``rst_n`` ends, START in the first cycle after                      the frame is counted from its acceptance, as any other
+``hresetn`` while a frame runs, or before its FRAME_DONE sets       FRAME_CYCLES reads 0 until a frame started after the reset is done, also with a START pending at the old frame's end
+``hresetn`` ends, read of FRAME_CYCLES in the first cycle after      returns 0
+frame longer than 16,777,215 cycles                                 FRAME_CYCLES reads 0xFFFFFF
 tile buffer: load and fill/resample on the same cycle               the fill's read goes first; the load's write waits
 patch buffers: patch load and fill on the same cycle                the fill's read goes first; the load's write waits
 window banks: write of group ``c+5`` while block ``c`` is searched  the write's half is never read by that search

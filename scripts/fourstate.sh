@@ -82,10 +82,12 @@ run_reset_bench() {
   fi
 }
 
-bench=$repo/tests/fourstate/rmsc_fourstate_tb.sv
+bench=$(realpath -m "${FOURSTATE_BENCH:-$repo/tests/fourstate/rmsc_fourstate_tb.sv}")
+rtl_dir=$(realpath -m "${FOURSTATE_RTL:-$repo/rtl}")
+tb_dir=$(realpath -m "${FOURSTATE_TB:-$repo/tb}")
 
 if [ "$selftest" -eq 0 ]; then
-  write_list "$out/reset.f" "$repo/rtl" "$bench"
+  write_list "$out/reset.f" "$rtl_dir" "$bench"
 
   # take both reset orders from the unknown start
   for first in bus core; do
@@ -99,8 +101,8 @@ if [ "$selftest" -eq 0 ]; then
   done
 
   # run the top testbench with X outside the frame
-  write_list "$out/bench.f" "$repo/rtl" "$repo"/tb/ahb_checker.sv "$repo"/tb/ahb_master.sv \
-    "$repo"/tb/rmsc_dma.sv "$repo"/tb/rmsc_tb.sv
+  write_list "$out/bench.f" "$rtl_dir" "$tb_dir"/ahb_checker.sv "$tb_dir"/ahb_master.sv \
+    "$tb_dir"/rmsc_dma.sv "$tb_dir"/rmsc_tb.sv
   log=$out/edges_junk_x.log
   echo "fourstate: running +test=edges +junk=x, log $log"
   tools/fourstate.sh "$log" rmsc_tb "$out/bench.f" +test=edges +junk=x +period_ns=0.909 \

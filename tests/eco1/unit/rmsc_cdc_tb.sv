@@ -1,0 +1,255 @@
+// Frame cycle count unit testbench
+`timescale 1ns/1ps
+
+module rmsc_cdc_tb (
+  input logic clk,
+  input logic hclk
+);
+
+  localparam int SATURATED = 24'hFFFFFF;
+
+  logic rst_n = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic hreset_core_n = 1'b0;
+  logic start = 1'b0;
+  logic frame_done = 1'b0;
+  logic busy = 1'b0;
+
+  wire        status_busy;
+  wire        status_start_pending;
+  wire        status_core_reset;
+  wire        done_event;
+  wire        abort_event;
+  wire        frame_go;
+  wire [6:0]  shadow_cols;
+  wire [7:0]  shadow_rows;
+  wire [1:0]  shadow_refs0;
+  wire [1:0]  shadow_refs1;
+  wire [7:0]  shadow_conf_threshold;
+  wire [7:0]  shadow_ghost_threshold;
+  wire [23:0] cycle_hold;
+
+  rmsc_cdc dut (
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .rst_core_n             (rst_core_n),
+    .hclk                   (hclk),
+    .hreset_core_n          (hreset_core_n),
+    .start                  (start),
+    .reg_cols               (7'd2),
+    .reg_rows               (8'd2),
+    .reg_refs0              (2'd0),
+    .reg_refs1              (2'd0),
+    .reg_conf_threshold     (8'h80),
+    .reg_ghost_threshold    (8'h10),
+    .status_busy            (status_busy),
+    .status_start_pending   (status_start_pending),
+    .status_core_reset      (status_core_reset),
+    .done_event             (done_event),
+    .abort_event            (abort_event),
+    .frame_go               (frame_go),
+    .shadow_cols            (shadow_cols),
+    .shadow_rows            (shadow_rows),
+    .shadow_refs0           (shadow_refs0),
+    .shadow_refs1           (shadow_refs1),
+    .shadow_conf_threshold  (shadow_conf_threshold),
+    .shadow_ghost_threshold (shadow_ghost_threshold),
+    .frame_done             (direct ? direct_done : frame_done),
+    .busy                   (direct ? direct_busy : busy),
+    .cycle_hold             (cycle_hold)
+  );
+
+  // busy and frame_done driven by the testbench instead of the core model
+  logic direct = 1'b0;
+  logic direct_busy = 1'b0;
+  logic direct_done = 1'b0;
+
+  int errors = 0;
+  int frames_done = 0;
+  int frames_checked = 0;
+
+  // Core model
+
+  // Like the sequencer, busy rises on the edge after frame_go and falls on
+  // the edge after frame_end, and frame_done follows frame_end by one cycle.
+  // A gap holds busy low for some cycles inside the frame.
+  int length = 0;
+  int gap_at = -1;
+  int gap_cycles = 0;
+  int busy_cycles = 0;
+  int gap_left = 0;
+  logic frame_end;
+  logic suspended;
+
+  assign suspended = gap_left > 0;
+  assign frame_end = busy && busy_cycles + 1 >= length;
+
+  always @(posedge clk) begin
+    if (!rst_core_n) begin
+      busy <= 1'b0;
+      frame_done <= 1'b0;
+      busy_cycles <= 0;
+      gap_left <= 0;
+    end else begin
+      frame_done <= frame_end;
+      if (frame_go) begin
+        busy <= 1'b1;
+        busy_cycles <= 0;
+      end else if (frame_end) begin
+        busy <= 1'b0;
+      end else if (busy) begin
+        busy_cycles <= busy_cycles + 1;
+        if (busy_cycles + 1 == gap_at) begin
+          busy <= 1'b0;
+          gap_left <= gap_cycles;
+        end
+      end else if (suspended) begin
+        gap_left <= gap_left - 1;
+        if (gap_left == 1) begin
+          busy <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Check the count that hclk takes on each done event
+  int expected [0:15];
+
+  always @(posedge hclk) begin
+    if (done_event) begin
+      if (cycle_hold !== 24'(expected[frames_checked])) begin
+        errors = errors + 1;
+        $display("ERROR: frame %0d: cycle_hold %0d at done_event, expected %0d", frames_checked, cycle_hold,
+                 expected[frames_checked]);
+      end else begin
+        $display("  frame %0d: cycle_hold %0d", frames_checked, cycle_hold);
+      end
+      frames_checked = frames_checked + 1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (frame_done) begin
+      frames_done <= frames_done + 1;
+    end
+  end
+
+  // Report progress through long frames
+  always @(posedge clk) begin
+    if (busy && busy_cycles > 0 && busy_cycles % (1 << 22) == 0) begin
+      $display("  %0d busy cycles", busy_cycles);
+      $fflush;
+    end
+  end
+
+  task automatic write_start();
+    @(negedge hclk);
+    start = 1'b1;
+    @(negedge hclk);
+    start = 1'b0;
+  endtask
+
+  task automatic run_frame(input int cycles, input int gap_start, input int gap_length);
+    int ended;
+    ended = frames_done;
+    length = cycles;
+    gap_at = gap_start;
+    gap_cycles = gap_length;
+    expected[frames_done] = cycles > SATURATED ? SATURATED : cycles;
+    $display("frame %0d: %0d busy cycles%s", frames_done, cycles,
+             gap_start > 0 ? $sformatf(", busy low for %0d cycles after %0d", gap_length, gap_start) : "");
+    write_start();
+    wait (frames_done > ended);
+  endtask
+
+  task automatic wait_checked();
+    for (int i = 0; i < 40 && frames_checked < frames_done; i++) begin
+      @(posedge hclk);
+    end
+    if (frames_checked != frames_done) begin
+      errors = errors + 1;
+      $display("ERROR: %0d frames ended, %0d done events", frames_done, frames_checked);
+    end
+  endtask
+
+  initial begin
+    // Release hresetn, then rst_n and the core reset after it
+    repeat (4) @(posedge hclk);
+    hreset_core_n = 1'b1;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(negedge clk);
+    rst_core_n = 1'b1;
+    repeat (8) @(posedge hclk);
+
+    // Saturate, then count a short frame exactly
+    run_frame(SATURATED + 6, -1, 0);
+    run_frame(7, -1, 0);
+    wait_checked();
+
+    // Run frames at the saturation bound
+    run_frame(SATURATED, -1, 0);
+    wait_checked();
+    run_frame(SATURATED - 1, -1, 0);
+    wait_checked();
+
+    // Count busy cycles only
+    run_frame(20, 8, 5);
+    wait_checked();
+
+    // Queue the next START while a frame runs
+    $display("frame %0d: 3000 busy cycles, next START queued during it", frames_done);
+    length = 3000;
+    gap_at = -1;
+    expected[frames_done] = 3000;
+    expected[frames_done + 1] = 3000;
+    write_start();
+    repeat (100) @(posedge clk);
+    write_start();
+    wait (frames_done == 7);
+    wait_checked();
+
+    // End a frame with the core reset, then count the next from its own START
+    $display("frame %0d: core reset after 500 busy cycles", frames_done);
+    length = 1000;
+    write_start();
+    repeat (500) @(negedge clk);
+    rst_n = 1'b0;
+    rst_core_n = 1'b0;
+    repeat (12) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(negedge clk);
+    rst_core_n = 1'b1;
+    repeat (8) @(posedge hclk);
+
+    // The core reset must have cleared the count of the frame that it ended
+    $display("30 busy cycles after the core reset, without a START");
+    @(negedge clk);
+    direct = 1'b1;
+    direct_busy = 1'b1;
+    repeat (30) @(negedge clk);
+    direct_busy = 1'b0;
+    direct_done = 1'b1;
+    @(negedge clk);
+    direct_done = 1'b0;
+    if (cycle_hold !== 24'd30) begin
+      errors = errors + 1;
+      $display("ERROR: cycle_hold %0d after 30 busy cycles from the core reset, expected 30", cycle_hold);
+    end else begin
+      $display("  cycle_hold %0d", cycle_hold);
+    end
+    direct = 1'b0;
+    repeat (8) @(posedge hclk);
+
+    run_frame(11, -1, 0);
+    wait_checked();
+
+    if (errors == 0 && frames_checked == 8) begin
+      $display("UNIT PASS: %0d frames", frames_checked);
+    end else begin
+      $display("UNIT FAIL: %0d errors, %0d frames checked", errors, frames_checked);
+    end
+    $finish;
+  end
+
+endmodule
