@@ -43,7 +43,7 @@ FORCE:
 
 .PHONY: FORCE function startup-cost grade-derates grade-derates-selftest fourstate fourstate-selftest own-checks equivalence-placed floorplan place check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest image early ci \
 	north-pins cts route finish gds views check-trunk check-trunk-selftest check-utilization check-scan \
-	check-scan-selftest signoff signoff-slack slvt-routed slvt-routed-selftest drop-map drop-map-selftest
+	check-scan-selftest signoff signoff-slack slvt-routed slvt-routed-selftest drop-map drop-map-selftest eco-ci cell-origins
 
 # Rewrite a stage's stamp only when the hash of its inputs or of the tool's command changes,
 # so that a new date alone redoes nothing.
@@ -122,6 +122,8 @@ check-floorplan-selftest: $(PNR_DIR)/placed.def
 	@grep -q "^FAIL: .* is fixed at MX" $(PNR_DIR)/selftest/check.log && \
 		grep -q "^FAIL: .* north pins in the order" $(PNR_DIR)/selftest/check.log || \
 		{ echo "selftest: the check missed the turned macro or the swapped pins"; exit 1; }
+	@grep -q "^FAIL: VDD straps on M6" $(PNR_DIR)/selftest/check.log || \
+		{ echo "selftest: the check missed the VDD straps moved to M6"; exit 1; }
 	@echo "selftest: the check failed the damaged design, as it must"
 
 north-pins:
@@ -146,7 +148,12 @@ equivalence-placed: $(PNR_DIR)/placed.v
 	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/placed.v
 
 ci: function startup-cost fourstate grade-derates grade-derates-selftest synth place check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest \
-	equivalence-placed early
+	equivalence-placed early eco-ci
+
+# lock, design and bench of release 1.1 on its patched copy, with its unit and crossing checks
+eco-ci: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/rmsc_eco1-ci -j $(SIGNOFF_JOBS)
+	$(MAKE) eco-unit eco-unit-selftest eco-crossing eco-crossing-selftest
 
 # clock tree, timing and hold repair
 cts: $(PNR_DIR)/cts.odb
@@ -310,16 +317,25 @@ drop-map-selftest:
 	@grep "^FAIL" $(PNR_DIR)/selftest/drop_map.log
 	@echo "selftest: the drop map failed the spoilt table, as it must"
 
+# routed cells by origin, against the stage logs
+cell-origins: $(PNR_DIR)/final.def $(SYNTH_NETLIST)
+	python3 scripts/cell_origins.py --def $(PNR_DIR)/final.def --synth $(SYNTH_NETLIST) --logs $(PNR_DIR)
+
 # the project's own checks of the routed design, beside the sign-off command
 own-checks: check-floorplan check-trunk check-trunk-selftest check-utilization check-scan check-scan-selftest \
 	fourstate fourstate-selftest slvt-routed slvt-routed-selftest grade-derates grade-derates-selftest \
-	drop-map drop-map-selftest
+	drop-map drop-map-selftest cell-origins
 	$(MAKE) startup-cost STARTUP_REPORT=$(SIGNOFF_OUT)/report.json
 
-signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(SYNTH_NETLIST)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); status=$$?; \
-	$(MAKE) -k own-checks || status=1; exit $$status
+# release 1.0 and its ECO, release 1.1, each with the sign-off command and the own checks
+signoff:
+	status=0; \
+	$(MAKE) start-def || status=1; \
+	$(MAKE) signoff-rmsc || status=1; \
+	$(MAKE) signoff-eco1 || status=1; \
+	exit $$status
 
 signoff-slack: $(PNR_DIR)/final.def $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(SLACK_OUT)
 include handoff.mk
+include eco.mk

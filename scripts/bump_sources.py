@@ -48,9 +48,11 @@ def read_straps(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
+    parser.add_argument("--centre", action="store_true", help="one point a strap at each pad's centre")
     args = parser.parse_args()
     straps, width, height = read_straps(args.def_file)
-    print(f"# written by scripts/bump_sources.py from the routed DEF ({width:.3f} x {height:.3f} um die)")
+    option = " --centre" if args.centre else ""
+    print(f"# written by scripts/bump_sources.py{option} from the routed DEF ({width:.3f} x {height:.3f} um die)")
     for net, (x0, y0) in FIRST.items():
         points = []
         bumps = 0
@@ -63,12 +65,16 @@ def main():
                 if not under:
                     sys.exit(f"bump_sources: the {net} bump at ({x}, {y}) covers no strap")
                 for sx, low, high, sw in under:
+                    if args.centre:
+                        points.append((sx, y))
+                        continue
                     bottom = max(low, y - PAD / 2)
                     steps = int((min(high, y + PAD / 2) - bottom) / sw + 1e-6)
                     points += [(sx, bottom + (k + 0.5) * sw) for k in range(steps)]
                 x += BUMP_PITCH
             y += BUMP_PITCH
-        print(f"# {net}: {bumps} bumps, {len(points)} points tiling the straps under the {PAD:.0f} um pads")
+        where = "at the pads' centres" if args.centre else f"tiling the straps under the {PAD:.0f} um pads"
+        print(f"# {net}: {bumps} bumps, {len(points)} points {where}")
         text = ", ".join(f'["M9", {px:.3f}, {py:.3f}]' for px, py in points)
         print(f"sources.{net} = [{text}]")
 
