@@ -13,9 +13,21 @@ Placement and pins
 The block is a 1.6:1 rectangle of 214.704 x 134.190 um with its long edge
 north, facing the DMA block. All 670 stream pins are on the north edge, on M5,
 in the DMA's order from west to east. The AHB-Lite port, the interrupt, both
-clocks, both resets and the scan ports are on the west edge, on M4 and M6. The
-block uses M1 to M7 for signals and M8 and M9 for its supplies. Keep SoC
-routing off M8 and M9 over the block.
+clocks, both resets and the scan ports are on the west edge, on M4 and M6.
+The block routes its signals on M2 to M7. Its supply grid uses M1 and M2 for
+the rails, M5 over the SRAMs, M7 for narrow straps and M8 and M9 for the mesh,
+joined by via stacks through the layers between. Keep SoC routing off M8 and M9 over the
+block.
+
+M7 carries signals and supply straps together. The VDD and VSS straps on M7 are
+0.16 um wide, run north to south and lie 6.0 um apart for each net. They take
+11.2% of the M7 tracks over the standard cells and 7.8% of the M7 track length
+over the whole core, and the router uses the rest. The straps are where the
+single-cut stacks from the rails end, because M7 crosses the rails and M8 does
+not. The derivation is in the Power grid section of ``doc/spec.rst``.
+``make check-floorplan`` lists every layer of each supply net with its use and
+width, and it fails on a supply wire on any layer that the grid settings do not
+allow.
 
 On the north edge each stream has its data bits first, LSB westmost, then its
 ``valid`` and its ``ready``. The x figures are pin centres measured from the

@@ -507,14 +507,23 @@ order: stop and flush the DMA's seven channels, write START, restart the DMA.
 ``hresetn`` alone returns the registers to their defaults and drops ``irq``.
 The core finishes the frame that it holds with its own copy of the
 configuration, then idles until a START. That frame's completion is not
-reported: FRAME_DONE stays clear and FRAME_COUNT does not count it.
+reported: FRAME_DONE stays clear and FRAME_COUNT does not count it. From
+release 1.1 this holds also when a START written after the reset is pending
+at that frame's end, because the core sends no frame-done event for a frame
+that it accepted before ``hresetn``.
 
 End of frame
 ~~~~~~~~~~~~
 
 A frame ends when the last block's Bayer, white plane and vector beats and its
 last patch request have been accepted at the ports. The core then signals the
-``hclk`` domain, which sets INT_STATUS.FRAME_DONE and counts FRAME_COUNT.
+``hclk`` domain, which sets INT_STATUS.FRAME_DONE and counts FRAME_COUNT, and
+from release 1.1 takes the frame's cycle count into FRAME_CYCLES. An
+acceptance of the next START may reach ``hclk`` before that event or after
+it, and both orders report both frames (release 1.1). A ``rst_n`` asserted
+from two ``clk`` cycles before a frame's last transfer to four ``hclk`` cycles
+after it may report the frame either as done or as aborted, each with its own
+FRAME_COUNT and FRAME_CYCLES.
 
 Scan and clock gating
 ---------------------
@@ -526,6 +535,13 @@ one in the ``hclk`` domain. With the 8,835 flops of the synthesized netlist
 the ``clk`` chains hold 578 or 579 flops each and the ``hclk`` chain 162, so a
 full shift at 100 MHz takes about 5.8 us. Clock gates are ICGs with their test
 enable on ``scan_en``.
+
+Release 1.1 adds 74 flops as an ECO on the routed layout: 49 in the ``clk``
+domain (the frame's cycle count, its held copy and the report flag of finding
+E1 of ``doc/design_review.rst``) and 25 in the ``hclk`` domain (FRAME_CYCLES
+and the queued-frame flag). They are appended to the ends of their domain's
+chains, each to the shortest chain, so that the ``clk`` chains hold 581 or 582
+flops and the ``hclk`` chain 187, and a full shift takes about 5.9 us.
 
 Floorplan
 ---------
@@ -547,8 +563,8 @@ west, south   AHB-Lite, clocks, resets, scan       registers and crossings
 
 Macros stay unrotated (R0 or MY) so that their M4 pins are reached along M4. A
 strip of standard-cell rows along the north edge above the tall macros carries
-the port flops. North pins are on M5 and west pins on M4 and M6. Signals use M1
-to M7. The power grid joins the M1/M2 followpins through M7 straps to an M8-M9
+the port flops. North pins are on M5 and west pins on M4 and M6. Signals are
+routed on M2 to M7. The power grid joins the M1/M2 followpins through M7 straps to an M8-M9
 mesh, and the clock trunk runs on M6 and M7.
 
 Main sizes
@@ -578,6 +594,46 @@ The north edge is 214.7 um long for 670 pins, a pitch of about 0.3 um on M5.
 The tallest macros (the 256x128 buffers, 84 um) leave about 35 um of rows
 below them for the logic between the macro columns.
 
+Routed cells
+^^^^^^^^^^^^
+
+The routed layout of release 1.0 contains 60,726 standard cells with 8,030.7
+um2, besides the ten macros, the taps and the fill. Of the 44,518 synthesized
+cells, 40,938 are kept under their own names (8,835 of them flops swapped for
+their scan twins). The other 3,580 (339.7 um2) were removed by the flow, 1,394
+of them buffers and inverters and the rest gates in the cones of logic that
+placement and timing repair rebuilt. The flow adds 19,788 cells, and most of
+them are buffers and inverters of timing repair.
+
+====================================================  ======  ========
+origin                                                cells   um2
+====================================================  ======  ========
+synthesized cells, kept (many resized)                32,103  3,379.80
+synthesized flops, swapped for scan flops             8,835   3,222.38
+inverters that rebuild Q of a scan flop (``NAME_q``)  0       0.00
+tie cells                                             454     19.86
+clock tree buffers (``clkbuf_*``)                     235     60.84
+port buffers (``input*``, ``output*``)                703     49.95
+hold cells (``hold*``)                                1,245   87.77
+``scan_out`` buffers (``scan_out_buffer_*``)          9       0.76
+``scan_en`` and ``test_mode`` trees (973 and 1)       974     85.00
+electrical repair buffers (``load_slew*``)            110     9.67
+timing repair buffers and inverters (``rebuffer*``)   13,367  811.00
+timing repair, rebuilt logic (``remap*``)             2,691   303.67
+routed cells                                          60,726  8,030.71
+====================================================  ======  ========
+
+Areas are rounded to 0.01 um2. The count leaves out 10 macros (6,320.2 um2),
+4,311 taps and end caps (125.7 um2), 28,489 fill cells (591.8 um2) and 44,730
+decap cells (10,145.5 um2). The 16 clock gates come from synthesis and are
+counted with the kept cells. The tie cells are found by their master and the
+two trees by tracing buffers and inverters from their ports. The other added
+cells are attributed by their instance names alone. The hold, clock tree, tie
+and scan counts agree with the stage logs, and of the 704 port buffers that
+the logs report, 703 are left. ``scripts/cell_origins.py`` prints this table
+from ``build/pnr/final.def`` and ``build/synth/rmsc.v`` and fails when a cell
+has no origin or the sums differ from the finish log.
+
 Power grid
 ~~~~~~~~~~
 
@@ -593,6 +649,19 @@ and one M5 track. The M7 straps (0.16 um) join a mesh of 2.0 um M8 and M9
 straps, 6.0 um apart for each net, so that each net covers a third of both
 layers. M8 and M9 carry no signals. The SRAMs reach M8 through 0.12 um M5
 straps at 2.4 um over their M4 pins.
+
+The M7 straps run north to south, 0.16 um wide and 6.0 um apart for each
+net, so that a strap of one net or the other lies every 3.0 um. M7 has a track
+every 0.064 um, which gives 46.9 tracks in 3.0 um. A strap covers three tracks,
+and because M7 needs 0.072 um of spacing beside a wire wider than 0.033 um, it
+keeps signals off five or six tracks (5.25 on average). The straps therefore
+take 11.2% of the M7 tracks where they run. They stop at the SRAM keep-outs,
+and over the whole core their 101 segments (6,325 um in all) take 7.8% of the
+M7 track length (3,287 tracks, each 129.87 um long). The stacks end on M7 because M7
+crosses the rails, and every rail meets a strap of its own net every 6.0 um.
+M8 runs parallel to the rails, and a stack up to M8 or M9 would run under the
+M8 straps of the other net. The M7 straps join the M8 straps through arrays of
+V7 cuts where they cross.
 
 ===============================================  =========  ===========================================
 part                                             budget     estimate

@@ -10,6 +10,20 @@ import sys
 
 DEF_ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
+# Supply wiring that flow/pdn.tcl draws, as layer (or the setting that lists layers), use, DEF
+# shape and the setting that gives the width. Any other supply wire fails the check.
+SUPPLY_WIRES = [
+    ("M1", "rails", "FOLLOWPIN", "rail_width"),
+    ("M2", "rails", "FOLLOWPIN", "rail_width"),
+    ("M5", "macro straps", "STRIPE", "macro_strap_width"),
+    ("M7", "stack straps", "STRIPE", "stack_strap_width"),
+    ("supply_layers", "mesh straps", "STRIPE", "strap_width"),
+]
+# The single-cut stacks from the rails to M7 and the SRAM stacks from M5 to M8 leave pads on
+# the layers between their ends. The via rules size the pads, so no setting holds their width.
+SUPPLY_STACKS = [("M2", "M7"), ("M5", "M8")]
+SHAPE_USES = {"FOLLOWPIN": "rails", "STRIPE": "straps", "DRCFILL": "pads"}
+
 
 class CheckError(Exception):
     pass
@@ -65,6 +79,44 @@ def read_lef(paths):
     if not macros:
         raise CheckError("no LEF macros read")
     return macros
+
+
+def read_tech_vias(path):
+    vias = {}
+    name = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if words[:1] == ["VIA"]:
+                name, layers = words[1], []
+            elif name and words[:1] == ["LAYER"]:
+                layers.append(words[1])
+            elif name and words[:2] == ["END", name]:
+                if via_layers(layers):
+                    vias[name] = via_layers(layers)
+                name = None
+    return vias
+
+
+def via_layers(layers):
+    metals = sorted({layer for layer in layers if layer.startswith("M")}, key=layer_number)
+    cuts = {layer for layer in layers if layer.startswith("V")}
+    return (metals[0], cuts.pop(), metals[1]) if len(metals) == 2 and len(cuts) == 1 else None
+
+
+def layer_number(layer):
+    return int(layer[1:]) if re.fullmatch(r"[MV]\d+", layer) else 99
+
+
+def supply_rules(settings, split):
+    rules = {}
+    for layer, use, shape, width in SUPPLY_WIRES:
+        for name in (split(settings[layer]) if layer in settings else [layer]):
+            rules[(name, shape)] = (use, float(settings[width]))
+    for low, high in SUPPLY_STACKS:
+        for number in range(layer_number(low) + 1, layer_number(high)):
+            rules.setdefault((f"M{number}", "DRCFILL"), ("stack pads", None))
+    return rules
 
 
 def def_statements(text, section):
@@ -124,25 +176,45 @@ def read_def(path):
                 item["use"] = words[i + 1]
         design["pins"][words[0].replace("\\", "")] = item
 
+    # Read connections only up to the first option, because the wires of a routed net
+    # also come in parentheses.
     design["nets"] = {}
     for words in def_statements(text, "NETS"):
         name = words[0].replace("\\", "")
+        connections = " ".join(words[1:]).split(" + ")[0]
         pins = []
-        for match in re.finditer(r"\( (\S+) (\S+) \)", " ".join(words[1:])):
+        for match in re.finditer(r"\( (\S+) (\S+) \)", connections):
             pins.append((match.group(1).replace("\\", ""), match.group(2).replace("\\", "")))
         design["nets"][name] = pins
 
-    design["stripes"] = {}
+    # special wiring, as wires and vias
+    design["vias"] = {}
+    if re.search(r"^VIAS \d+ ;", text, re.M):
+        for words in def_statements(text, "VIAS"):
+            layers = [words[i + 1] for i, word in enumerate(words) if word == "RECT"]
+            if "LAYERS" in words:
+                layers = words[words.index("LAYERS") + 1:words.index("LAYERS") + 4]
+            if via_layers(layers):
+                design["vias"][words[0]] = via_layers(layers)
+    design["wires"] = {}
+    design["via_uses"] = {}
     for words in def_statements(text, "SPECIALNETS"):
         net = words[0]
         joined = " ".join(words[1:])
-        for match in re.finditer(r"(?:ROUTED|NEW) (M\d+) (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)", joined):
-            layer, width, x0, y0, x1, y1 = match.groups()
-            x1 = x0 if x1 == "*" else x1
-            y1 = y0 if y1 == "*" else y1
-            design["stripes"].setdefault(net, []).append(
-                (layer, int(width) / scale, int(x0) / scale, int(y0) / scale, int(x1) / scale, int(y1) / scale))
-        design.setdefault("special_layers", {})[net] = set(re.findall(r"(?:ROUTED|NEW) (M\d+) ", joined))
+        for segment in re.split(r"(?:\+ )?\b(?:ROUTED|FIXED|COVER|NEW) ", joined)[1:]:
+            tokens = segment.replace(";", " ").split()
+            layer, width = tokens[0], int(tokens[1]) / scale
+            shape = tokens[tokens.index("SHAPE") + 1] if "SHAPE" in tokens else "none"
+            points = re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", segment)
+            after = segment.rsplit(")", 1)[-1].replace(";", " ").split() if points else []
+            via = after[0] if after and after[0] != "+" else None
+            if len(points) >= 2:
+                x0, y0 = (int(value) / scale for value in points[0])
+                x1 = x0 if points[-1][0] == "*" else int(points[-1][0]) / scale
+                y1 = y0 if points[-1][1] == "*" else int(points[-1][1]) / scale
+                design["wires"].setdefault(net, []).append((layer, shape, width, x0, y0, x1, y1))
+            if via:
+                design["via_uses"].setdefault(net, []).append((layer, via))
     return design
 
 
@@ -231,6 +303,8 @@ def check(args):
     # utilization of cells, taps and macros over the core
     area = 0.0
     for name, item in design["components"].items():
+        if re.match(r"(FILLER|DECAP)", item["master"]):
+            continue
         master = lef.get(item["master"])
         if master is None or master["size"] is None:
             raise CheckError(f"no LEF size for {item['master']} ({name})")
@@ -449,22 +523,59 @@ def check(args):
     signal_low, signal_high = split(settings["signal_layers"])
     checker.report(int(signal_low[1:]) >= 1 and signal_high == "M7",
                    f"signals on {signal_low} to {signal_high}")
-    supply = set(split(settings["supply_layers"]))
+    high_pins = [name for name, port in design["pins"].items()
+                 if port["layer"] and int(port["layer"][1:]) > int(signal_high[1:]) and port["use"] == "SIGNAL"]
+    checker.report(not high_pins, f"{len(high_pins)} signal pins above {signal_high}")
+
+    # supply wiring, layer by layer
+    tech = glob.glob(os.path.join(platform, "lef", "*_tech_*.lef"))
+    if len(tech) != 1:
+        raise CheckError(f"no single technology LEF in {platform}/lef")
+    vias = dict(read_tech_vias(tech[0]), **design["vias"])
+    rules = supply_rules(settings, split)
+    allowed = {layer for layer, _ in rules}
     for net in ("VDD", "VSS"):
-        stripes = design["stripes"].get(net, [])
-        top_layers = {s[0] for s in stripes if int(s[0][1:]) >= 8}
-        checker.report(supply == {"M8", "M9"} and top_layers == supply, f"{net} straps on {sorted(top_layers)}")
-        used = design.get("special_layers", {}).get(net, set())
-        checker.report(all(int(layer[1:]) <= 9 for layer in used), f"{net} uses nothing above M9")
-        xs = sorted(s[2] for s in stripes if s[0] == "M9")
+        wires = design["wires"].get(net, [])
+        groups = {}
+        for layer, shape, width, *_ in wires:
+            groups.setdefault((layer, shape), []).append(width)
+        for (layer, shape), widths in sorted(groups.items(), key=lambda item: (layer_number(item[0][0]), item[0][1])):
+            rule = rules.get((layer, shape))
+            use = rule[0] if rule else SHAPE_USES.get(shape, shape.lower())
+            sizes = "/".join(f"{width:g}" for width in sorted(set(widths)))
+            text = f"{net} {use} on {layer}, {sizes} um, {len(widths)} wires"
+            if rule is None:
+                others = [found[0] for (other, _), found in rules.items() if other == layer]
+                reason = f"but the settings allow only {' and '.join(others)} there" if others else \
+                    "on a layer the settings do not allow for supplies"
+                checker.report(False, f"{text}, {reason}")
+            elif rule[1] is not None and any(abs(width - rule[1]) > 1e-6 for width in widths):
+                checker.report(False, f"{text}, but the settings give {rule[1]:g} um")
+            else:
+                checker.report(True, text)
+        for (layer, shape), (use, width) in rules.items():
+            if width is not None and (layer, shape) not in groups:
+                checker.report(False, f"{net} has no {use} on {layer}")
+
+        # vias, by their cut layers
+        cuts = {}
+        strays = set()
+        for layer, via in design["via_uses"].get(net, []):
+            bottom, cut, top = vias.get(via, (layer, "?", "?"))
+            cuts[cut] = cuts.get(cut, 0) + 1
+            if bottom not in allowed or top not in allowed:
+                strays.add(f"{via} on {cut}")
+        print(f"check: {net} vias by cut layer, " + ", ".join(f"{cut} {cuts[cut]}" for cut in sorted(cuts, key=layer_number)),
+              flush=True)
+        checker.report(not strays, f"{net} vias join allowed layers {sorted(strays)[:3] if strays else ''}".rstrip())
+
+        # mesh straps across the core
+        xs = sorted(wire[3] for wire in wires if wire[0] == "M9" and wire[1] == "STRIPE")
         gaps = [b - a for a, b in zip(xs, xs[1:])]
         edges = [xs[0] - core[0], core[2] - xs[-1]] if xs else [core_w]
         checker.report(xs and max(gaps + edges) <= float(settings["strap_pitch"]) + 1e-6,
                        f"{net} M9 straps at most {settings['strap_pitch']} um apart, widest gap "
                        f"{max(gaps + edges) if xs else core_w:.2f} um")
-    high_pins = [name for name, port in design["pins"].items()
-                 if port["layer"] and int(port["layer"][1:]) > int(signal_high[1:]) and port["use"] == "SIGNAL"]
-    checker.report(not high_pins, f"{len(high_pins)} signal pins above {signal_high}")
 
     print(f"check: {checker.failures} failed", flush=True)
     return 1 if checker.failures else 0
@@ -480,9 +591,21 @@ def damage(source, target):
     (name0, x0, _), (name1, x1, _) = pins
     text = re.sub(rf"(- {re.escape(name0)} .*?\+ (?:FIXED|PLACED) \( ){x0} ", rf"\g<1>{x1} ", text, count=1, flags=re.S)
     text = re.sub(rf"(- {re.escape(name1)} .*?\+ (?:FIXED|PLACED) \( ){x1} ", rf"\g<1>{x0} ", text, count=1, flags=re.S)
+
+    # move a few VDD mesh straps down to M6
+    special = re.search(r"^SPECIALNETS ", text, re.M)
+    power = re.compile(r"^    - VDD .*?;\n", re.S | re.M).search(text, special.start()) if special else None
+    if not power:
+        raise CheckError(f"{source} has no VDD special net")
+    wiring, moved = re.subn(r"\b(ROUTED|NEW) M8 (\d+ \+ SHAPE STRIPE \( \d+ \d+ \) \()", r"\1 M6 \2",
+                            power.group(0), count=5)
+    if not moved:
+        raise CheckError(f"{source} has no VDD M8 straps to move")
+    text = text[:power.start()] + wiring + text[power.end():]
     with open(target, "w") as handle:
         handle.write(text)
-    print(f"damage: {target} has a buffer macro turned to MX and {name0} swapped with {name1}")
+    print(f"damage: {target} has a buffer macro turned to MX, {name0} swapped with {name1} "
+          f"and {moved} VDD M8 straps moved to M6")
     return 0
 
 
