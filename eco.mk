@@ -21,7 +21,7 @@ RUN_ECO = RESULTS=$(ECO_PNR) START_DB=$(PNR_DIR)/final.odb ECO_PLAN=$(ECO_PLAN) 
 
 .PHONY: eco-src eco-synth eco-plan eco-place eco-route eco-finish eco-gds eco eco-function eco-checks \
 	eco-equivalence eco-unit eco-unit-selftest eco-crossing eco-crossing-selftest eco-mutants \
-	signoff-rmsc signoff-eco1 start-def eco-ir-centre
+	signoff-rmsc signoff-eco1 start-def eco-ir-centre eco-image
 
 # patched copy of the RTL, the testbench and the design file
 eco-src: $(ECO_SRC)/design.json
@@ -157,3 +157,10 @@ signoff-eco1: $(ECO_PNR)/final.gds $(ECO_PNR)/final.def eco-synth eco-src
 # IR drop of the ECO's layout fed at each pad's centre, beside the pad footprint of the sign-off
 eco-ir-centre: $(ECO_PNR)/final.def eco-src eco-synth
 	signoff run signoff/rmsc_eco1_centre.toml --only power,ir --out build/signoff/rmsc_eco1-centre
+
+# layout picture of the ECO's routed DEF
+eco-image: $(ECO_PNR)/final.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_PNR)/final.def LAYOUT_IMAGE=$(ECO_PNR)/layout_full.png \
+		openroad -no_splash -exit scripts/layout_image.tcl > $(ECO_PNR)/image.log 2>&1 \
+		|| { tail -20 $(ECO_PNR)/image.log; exit 1; }
+	python3 scripts/shrink_png.py $(ECO_PNR)/layout_full.png $(IMAGE)

@@ -1,6 +1,11 @@
 # Hand-off of the routed block
 
 HANDOFF_DIR ?= build/handoff
+
+# The hand-off is release 1.1, the ECO's layout. Release 1.0's stays buildable with make handoff-1.0.
+HANDOFF_PNR ?= build/eco1/pnr
+HANDOFF_FINAL ?= build/eco1/final
+HANDOFF_SIGNOFF ?= build/signoff/rmsc_eco1
 HANDOFF_THREADS ?= 4
 VIEW_TOLERANCE_PS ?= 4
 
@@ -35,35 +40,39 @@ HANDOFF_KEPT := $(foreach session,$(HANDOFF_SESSIONS),\
 		$(addprefix $(HANDOFF_DIR)/timing/$(session)/,clocks.tsv ports.tsv ports_without_crpr.tsv rmsc.sdc)) \
 	$(foreach corner,ss ff,$(HANDOFF_DIR)/view-check/func_$(corner).sdc $(HANDOFF_WORK)/view/$(corner)/ports.tsv)
 
-.PHONY: handoff handoff-selftest view-check view-check-selftest
+.PHONY: handoff handoff-1.0 handoff-selftest view-check view-check-selftest
 
 handoff: $(HANDOFF_DIR)/MANIFEST
+
+handoff-1.0:
+	$(MAKE) handoff HANDOFF_PNR=$(PNR_DIR) HANDOFF_FINAL=$(FINAL_DIR) HANDOFF_SIGNOFF=$(SIGNOFF_OUT) \
+		HANDOFF_DIR=build/handoff-1.0
 
 $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_KEPT)
 	cd $(HANDOFF_DIR) && find . -path ./work -prune -o -type f ! -name MANIFEST -print | sort | xargs sha256sum > MANIFEST
 	@echo "handoff: $$(wc -l < $@) files in $(HANDOFF_DIR), listed with their checksums in MANIFEST"
 
 # routed database and GDS
-$(HANDOFF_DIR)/layout/final.odb $(HANDOFF_DIR)/layout/final.gds: $(HANDOFF_DIR)/layout/final.%: $(PNR_DIR)/final.%
+$(HANDOFF_DIR)/layout/final.odb $(HANDOFF_DIR)/layout/final.gds: $(HANDOFF_DIR)/layout/final.%: $(HANDOFF_PNR)/final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/layout/final.def: $(PNR_DIR)/final.def
+$(HANDOFF_DIR)/layout/final.def: $(HANDOFF_PNR)/final.def
 	@mkdir -p $(@D)
 	cp $< $@
 	@if grep -q "^FILLS" $@; then echo "handoff: $@ holds metal fill"; \
 	else echo "handoff: $@ holds filler and decap cells, and no metal fill"; fi
 
 # The layout has one set of extraction rules, so one SPEF serves every corner.
-$(HANDOFF_SPEF): $(FINAL_DIR)/rmsc.spef
+$(HANDOFF_SPEF): $(HANDOFF_FINAL)/rmsc.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
 # netlists with and without taps, fill and decap
-$(HANDOFF_DIR)/netlist/rmsc.v: $(PNR_DIR)/final.odb flow/handoff_netlists.tcl
+$(HANDOFF_DIR)/netlist/rmsc.v: $(HANDOFF_PNR)/final.odb flow/handoff_netlists.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	@echo "handoff: netlists, log $(HANDOFF_WORK)/netlists.log"
-	@$(HANDOFF_SESSION) RESULTS=$(PNR_DIR) OUT_DIR=$(@D) $(PNR_LATE) flow/handoff_netlists.tcl \
+	@$(HANDOFF_SESSION) RESULTS=$(HANDOFF_PNR) OUT_DIR=$(@D) $(PNR_LATE) flow/handoff_netlists.tcl \
 		> $(HANDOFF_WORK)/netlists.log 2>&1 || { tail -20 $(HANDOFF_WORK)/netlists.log; exit 1; }
 	@grep -h "^netlists:" $(HANDOFF_WORK)/netlists.log
 
@@ -76,12 +85,12 @@ $(HANDOFF_WORK)/views/$(notdir $(FUNC_SDC)): $(FUNC_SDC) constraints/rmsc_ports.
 	cp $(FUNC_SDC) $@
 	sed '/set_driving_cell/d' constraints/rmsc_ports.tcl > $(@D)/rmsc_ports.tcl
 
-$(HANDOFF_DIR)/views/rmsc_%.lib: $(PNR_DIR)/final.odb $(HANDOFF_SPEF) flow/views.tcl \
+$(HANDOFF_DIR)/views/rmsc_%.lib: $(HANDOFF_PNR)/final.odb $(HANDOFF_SPEF) flow/views.tcl \
 		$(HANDOFF_WORK)/views/$(notdir $(FUNC_SDC)) $(GRADE_FILE)
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	@echo "handoff: views of corner $*, log $(HANDOFF_WORK)/views_$*.log"
 	@$(HANDOFF_SESSION) CORNER=$(call handoff_upper,$*) SIGNOFF_ROLE=$(role_$*) \
-		SDC_FILE=$(HANDOFF_WORK)/views/$(notdir $(FUNC_SDC)) RESULTS=$(PNR_DIR) FINAL_DIR=$(FINAL_DIR) \
+		SDC_FILE=$(HANDOFF_WORK)/views/$(notdir $(FUNC_SDC)) RESULTS=$(HANDOFF_PNR) FINAL_DIR=$(HANDOFF_FINAL) \
 		VIEW_OUT=$(@D) VIEW_SPEF=$(HANDOFF_SPEF) $(PNR_LATE) flow/views.tcl \
 		> $(HANDOFF_WORK)/views_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/views_$*.log; exit 1; }
 	@grep -h "^views:" $(HANDOFF_WORK)/views_$*.log
@@ -111,12 +120,12 @@ $(HANDOFF_DIR)/pins/pin_order.txt: $(HANDOFF_DIR)/layout/final.def $(HANDOFF_LEF
 
 # Time each mode and corner in a session of its own, on the routed database and its SPEF.
 $(HANDOFF_DIR)/timing/%/clocks.tsv $(HANDOFF_DIR)/timing/%/ports.tsv $(HANDOFF_DIR)/timing/%/ports_without_crpr.tsv \
-		$(HANDOFF_DIR)/timing/%/rmsc.sdc: $(PNR_DIR)/final.odb $(HANDOFF_SPEF) flow/handoff_timing.tcl $(FUNC_SDC) $(SHIFT_SDC) \
+		$(HANDOFF_DIR)/timing/%/rmsc.sdc: $(HANDOFF_PNR)/final.odb $(HANDOFF_SPEF) flow/handoff_timing.tcl $(FUNC_SDC) $(SHIFT_SDC) \
 		$(wildcard constraints/*.tcl) $(GRADE_FILE)
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	@echo "handoff: timing of $*, log $(@D)/session.log"
 	@$(HANDOFF_SESSION) MODE=$(call handoff_mode,$*) CORNER=$(call handoff_upper,$(call handoff_corner,$*)) \
-		SIGNOFF_ROLE=$(role_$(call handoff_corner,$*)) SDC_FILE=$(call handoff_sdc,$*) RESULTS=$(PNR_DIR) \
+		SIGNOFF_ROLE=$(role_$(call handoff_corner,$*)) SDC_FILE=$(call handoff_sdc,$*) RESULTS=$(HANDOFF_PNR) \
 		SPEF_FILE=$(HANDOFF_SPEF) OUT_DIR=$(@D) $(PNR_LATE) flow/handoff_timing.tcl \
 		> $(@D)/session.log 2>&1 || { tail -20 $(@D)/session.log; exit 1; }
 	@grep -h "^timing: [fs]" $(@D)/session.log
@@ -154,7 +163,7 @@ handoff-selftest: $(HANDOFF_DIR)/layout/final.def $(HANDOFF_LEF) $(HANDOFF_DIR)/
 	@grep "^FAIL" $(HANDOFF_WORK)/selftest/groups.log
 	@grep -q "^FAIL: vec_ready: .* 410 ps, the interface states 400" $(HANDOFF_WORK)/selftest/groups.log || \
 		{ echo "selftest: the budget check failed for another reason"; exit 1; }
-	@if python3 scripts/handoff_signoff.py $(SIGNOFF_OUT) $(HANDOFF_WORK)/selftest/signoff \
+	@if python3 scripts/handoff_signoff.py $(HANDOFF_SIGNOFF) $(HANDOFF_WORK)/selftest/signoff \
 		--def $(HANDOFF_WORK)/selftest/damaged.def --gds $(HANDOFF_DIR)/layout/final.gds > $(HANDOFF_WORK)/selftest/signoff.log 2>&1 || \
 		python3 scripts/handoff_signoff.py $(HANDOFF_WORK)/selftest/none $(HANDOFF_WORK)/selftest/signoff \
 		--def $(HANDOFF_DIR)/layout/final.def --gds $(HANDOFF_DIR)/layout/final.gds >> $(HANDOFF_WORK)/selftest/signoff.log 2>&1; \
@@ -211,12 +220,12 @@ view-check-selftest: $(HANDOFF_DIR)/views/rmsc_ss.lib $(HANDOFF_DIR)/view-check/
 	@echo "selftest: the view check failed the SS view against the FF block, as it must"
 
 # Copy the sign-off figures of this layout. A missing sign-off output fails the hand-off.
-$(SIGNOFF_OUT)/report.json:
-	@echo "handoff: $(SIGNOFF_OUT) holds no sign-off output, run make signoff first"; exit 1
+$(HANDOFF_SIGNOFF)/report.json:
+	@echo "handoff: $(HANDOFF_SIGNOFF) holds no sign-off output, run make signoff first"; exit 1
 
-$(HANDOFF_DIR)/signoff/report.txt: $(SIGNOFF_OUT)/report.json $(HANDOFF_DIR)/layout/final.def $(HANDOFF_DIR)/layout/final.gds \
+$(HANDOFF_DIR)/signoff/report.txt: $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_DIR)/layout/final.def $(HANDOFF_DIR)/layout/final.gds \
 		scripts/handoff_signoff.py
-	python3 scripts/handoff_signoff.py $(SIGNOFF_OUT) $(@D) --def $(HANDOFF_DIR)/layout/final.def \
+	python3 scripts/handoff_signoff.py $(HANDOFF_SIGNOFF) $(@D) --def $(HANDOFF_DIR)/layout/final.def \
 		--gds $(HANDOFF_DIR)/layout/final.gds
 
 $(HANDOFF_DIR)/signoff/drop_map.png: $(HANDOFF_DIR)/signoff/report.txt scripts/drop_map.py
@@ -224,13 +233,13 @@ $(HANDOFF_DIR)/signoff/drop_map.png: $(HANDOFF_DIR)/signoff/report.txt scripts/d
 		status=$$?; cat $(@D)/drop_map.txt; exit $$status
 
 $(HANDOFF_DIR)/signoff/slvt.txt: $(HANDOFF_DIR)/signoff/report.txt scripts/vt_share.tcl
-	tclsh scripts/vt_share.tcl $(SIGNOFF_OUT)/layout/final.v $(SLVT_MAX_PERCENT) > $@ || { cat $@; exit 1; }
+	tclsh scripts/vt_share.tcl $(HANDOFF_SIGNOFF)/layout/final.v $(SLVT_MAX_PERCENT) > $@ || { cat $@; exit 1; }
 	@tail -1 $@
 
 $(HANDOFF_DIR)/signoff/trunk.txt: $(HANDOFF_DIR)/signoff/report.txt scripts/trunk_layers.py
-	python3 scripts/trunk_layers.py $(SIGNOFF_OUT)/layout/final.def > $@ || { cat $@; exit 1; }
+	python3 scripts/trunk_layers.py $(HANDOFF_SIGNOFF)/layout/final.def > $@ || { cat $@; exit 1; }
 	@tail -2 $@
 
 $(HANDOFF_DIR)/signoff/utilization.txt: $(HANDOFF_DIR)/signoff/report.txt scripts/utilization.py
-	python3 scripts/utilization.py $(SIGNOFF_OUT)/layout/final.def > $@ || { cat $@; exit 1; }
+	python3 scripts/utilization.py $(HANDOFF_SIGNOFF)/layout/final.def > $@ || { cat $@; exit 1; }
 	@tail -2 $@

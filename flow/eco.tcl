@@ -25,11 +25,17 @@ set_routing_layers -signal [join $signal_layers -] -clock M6-M7
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 global_route -start_incremental
 
-# Lock every start cell, so that legalization moves only the new ones.
+# Lock every start cell for the whole stage, so that legalization and repair move only new cells,
+# and give each its own status back before the database is saved.
 remove_fillers
 set start_cells [dict create]
+set start_status [dict create]
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [[$inst getMaster] getName]
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
 }
 set start_count [dict size $start_cells]
 set changed_nets [dict create]
@@ -64,7 +70,7 @@ foreach leaf $eco_leaves {
       # Take an input behind its port buffer, which holds the port's hold margin.
       set port_net [$bterm getNet]
       set loads [$port_net getITerms]
-      if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         set port_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
       }
       dict set nets $net $port_net
@@ -241,16 +247,7 @@ foreach inst $new_insts {
 }
 
 # legalize the new cells around the locked start cells
-proc lock_start_cells {status} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $::start_cells [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
-      $inst setPlacementStatus $status
-    }
-  }
-}
-lock_start_cells LOCKED
 detailed_placement
-lock_start_cells PLACED
 
 # clock port behind a clock net through buffers alone, or "" where a gate or inverter lies on the way
 proc ungated_clock {net} {
@@ -311,8 +308,9 @@ foreach item $new_flops {
   dict set changed_nets [[[$neighbour findITerm SE] getNet] getName] 1
 }
 
-# Give each group of new flops a leaf buffer of its own, a twin of the nearest leaf buffer of their
-# clock on the same parent net, because the start leaves are balanced and have no slew to spare.
+# Give each group of new flops a leaf buffer of its own on the parent net of the nearest leaf buffer
+# of their clock, because the start leaves are balanced and have no slew to spare. A smaller buffer
+# than the leaves' loads the parent net less, which keeps the skew of the start flops.
 proc split_group {flops size} {
   if {[llength $flops] <= $size} {
     return [list $flops]
@@ -346,7 +344,7 @@ foreach clock [lsort -unique [lmap item $new_flops {lindex $item 1}]] {
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     set twin [nearest_to $x $y [dict values [dict get $leaf_buffers $clock]]]
-    set buffer [odb::dbInst_create $block [$twin getMaster] ${eco_prefix}clkbuf_${clock}_$group_index]
+    set buffer [odb::dbInst_create $block [$db findMaster $eco_leaf_buffer] ${eco_prefix}clkbuf_${clock}_$group_index]
     set net [odb::dbNet_create $block ${eco_prefix}clknet_${clock}_$group_index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$twin findITerm A] getNet]
@@ -358,7 +356,7 @@ foreach clock [lsort -unique [lmap item $new_flops {lindex $item 1}]] {
     $buffer setPlacementStatus PLACED
     lappend new_insts $buffer
     dict set changed_nets [[[$twin findITerm A] getNet] getName] 1
-    puts "eco: [llength $group] flops on $clock under a twin of [$twin getName]"
+    puts "eco: [llength $group] flops on $clock under a new leaf buffer beside [$twin getName]"
     incr group_index
   }
 }
@@ -489,9 +487,9 @@ foreach mode {func shift} {
 repair_design -case_ports -slew_margin 25
 read_modes
 propagate_clocks
-repair_timing -setup -setup_margin 10 -skip_cell_moves
+repair_timing -setup -setup_margin 10
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 2 -hold_missed_only -skip_cell_moves
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 repair_port_hold
 set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}
 foreach inst [$block getInsts] {
@@ -522,12 +520,31 @@ set needed [expr {$cell_area + $fixed_area - $eco_utilization * $core_area}]
 puts [format "eco: utilization %.2f%%, %.1f um2 to give back for %.2f%%" \
   [expr {100.0 * ($cell_area + $fixed_area) / $core_area}] $needed [expr {100.0 * $eco_utilization}]]
 
-# candidates: logic and buffers off the clock tree
+# Keep the scan enable and test mode trees as they are, because the case analysis holds them
+# constant, so that their slack says nothing, while sign-off holds them to the slew limit.
+set test_trees [dict create]
+set tree_nets [list [[$block findBTerm scan_en] getNet] [[$block findBTerm test_mode] getNet]]
+while {[llength $tree_nets] > 0} {
+  set next {}
+  foreach net $tree_nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] &&
+          ![dict exists $test_trees [$inst getName]]} {
+        dict set test_trees [$inst getName] 1
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set tree_nets $next
+}
+
+# candidates: logic and buffers off the clock tree and the test trees
 set candidates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {[$master isSequential] || [$master getType] ne "CORE" ||
+  if {[$master isSequential] || [$master getType] ne "CORE" || [dict exists $test_trees [$inst getName]] ||
       ![regexp {^([A-Z0-9]+)x[0-9p]+f?_ASAP7_75t_(\w+)$} $name -> family flavour] ||
       [regexp {^(HB|CK|ICG)} $name]} {
     continue
@@ -538,7 +555,7 @@ foreach inst [$block getInsts] {
       set output $iterm
     }
   }
-  if {$output eq "" || [string match clknet* [[$output getNet] getName]]} {
+  if {$output eq "" || [[$output getNet] getSigType] eq "CLOCK"} {
     continue
   }
   set smaller ""
@@ -552,8 +569,7 @@ foreach inst [$block getInsts] {
   if {$smaller eq ""} {
     continue
   }
-  # Leave out cells without a slack, such as the scan enable tree, which the case analysis holds
-  # constant but which sign-off still holds to the slew limit.
+  # leave out cells without a slack
   set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
   set slack [get_property [lindex $pin 0] slack_max]
   if {$slack ne "" && $slack > $eco_downsize_slack} {
@@ -600,11 +616,9 @@ lassign [cell_summary] cells area_after
 puts [format "eco: %d cells swapped to a smaller size, %d put back, %.1f um2 given back" \
   [llength $kept] $restored [expr {$cell_area - $area_after}]]
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 2 -hold_missed_only -skip_cell_moves
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}
-lock_start_cells LOCKED
 detailed_placement
-lock_start_cells PLACED
 check_placement -verbose
 foreach inst [$block getInsts] {
   if {![dict exists $start_cells [$inst getName]]} {
@@ -649,6 +663,12 @@ foreach item $removed {
 }
 close $listing
 
+# give the start cells their own status back
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]]} {
+    $inst setPlacementStatus [dict get $start_status [$inst getName]]
+  }
+}
 global_connect
 write_db $results/eco_placed.odb
 puts "eco: saved $results/eco_placed.odb, [dict size $changed_nets] nets to route again"

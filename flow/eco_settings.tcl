@@ -12,3 +12,9 @@ set eco_downsize_slew 90.0
 
 # new flops under each new leaf buffer of the clock tree
 set eco_leaf_sinks 12
+
+# buffer of each new clock leaf, smaller than the tree's BUFx12f leaves
+set eco_leaf_buffer BUFx4f_ASAP7_75t_L
+
+# Hold margin of the ECO's repair, in ps, of which extraction later takes about 3.
+set eco_hold_margin 5

@@ -272,16 +272,6 @@ class Netlist:
                                         for pin in self.input_pins(name) if pin not in CLOCK_PINS)
 
 
-def function_of(master):
-    return re.sub(r"x\d+(p\d+)?_ASAP7_75t_\w+$", "", master)
-
-
-def read_layout_cells(path):
-    """Instance names and masters of the start layout's netlist."""
-    _, _, _, instances = read_netlist(path)
-    return {name: master for name, (master, _) in instances.items()}
-
-
 def tcl_word(text):
     return "{" + text + "}"
 
@@ -300,9 +290,9 @@ def main():
     print("eco_plan: read pins of %d cells" % len(pins))
     old = Netlist(args.old, pins)
     new = Netlist(args.new, pins)
-    layout = read_layout_cells(args.layout)
+    layout = Netlist(args.layout, pins)
     print("eco_plan: %d cells before, %d after, %d in the layout" % (len(old.instances), len(new.instances),
-                                                                      len(layout)))
+                                                                      len(layout.instances)))
     if old.inputs != new.inputs or old.outputs != new.outputs:
         print("FAIL: the ports differ between the netlists")
         return 1
@@ -318,7 +308,7 @@ def main():
     changed = sorted(name for name in new_registers & old_registers
                      if old.register_values(name) != new.register_values(name))
     for name in added + changed:
-        if name not in added and name not in layout:
+        if name not in added and name not in layout.instances:
             print("FAIL: changed register %s is not in the layout" % name)
             return 1
     outputs_changed = [port for port in new.outputs if old.value(port) != new.value(port)]
@@ -327,14 +317,20 @@ def main():
         return 1
     print("eco_plan: %d registers added, %d changed" % (len(added), len(changed)))
 
-    # old nets that the layout still drives, by the hash of their logic
+    # Old nets by the hash of their logic, to be reused where the layout's net of the same driver
+    # still carries the same function. Repair can flip the polarity of a net behind a kept
+    # instance name, so the name alone proves nothing.
     reusable = {}
     for net, (instance, pin) in old.driver.items():
-        if instance == "" or old.is_register(instance):
-            continue
-        master = old.instances[instance][0]
-        if instance in layout and function_of(layout[instance]) == function_of(master):
-            reusable.setdefault(old.signature(net), (instance, pin))
+        if instance != "" and not old.is_register(instance) and instance in layout.instances:
+            reusable.setdefault(old.signature(net), []).append((instance, pin, net))
+
+    def reuse(signature):
+        for instance, pin, net in reusable.get(signature, []):
+            layout_net = layout.instances[instance][1].get(pin)
+            if layout_net is not None and layout.value(layout_net) == old.value(net):
+                return instance, pin
+        return None
 
     # copy each cone from its register back to reusable logic, registers, ports and constants
     new_cells = {}
@@ -364,8 +360,9 @@ def main():
             else:
                 leaves[net] = ("cell", instance, pin)
             continue
-        if signature in reusable:
-            leaves[net] = ("cell",) + reusable[signature]
+        found = reuse(signature)
+        if found:
+            leaves[net] = ("cell",) + found
             continue
         new_cells[instance] = new.instances[instance]
         for input_pin in new.input_pins(instance):
