@@ -333,7 +333,15 @@ diff -ruN old/tb/rmsc_tb.sv new/tb/rmsc_tb.sv
    endtask
  
    task automatic test_edges();
-@@ -709,8 +902,9 @@
+@@ -685,6 +878,7 @@
+     run_case("flat_then_texture");
+     run_case("ghost");
+     run_case("thresholds");
++    run_case("thresholds_bit2");
+     run_case("blend_tie");
+   endtask
+ 
+@@ -709,8 +903,9 @@
      reg_expect(GHOST_THRESHOLD, 32'h10, 32'hffffffff, "GHOST_THRESHOLD after reset");
      reg_expect(FRAME_COUNT, 32'h0, 32'hffffffff, "FRAME_COUNT after reset");
      reg_expect(ID, ID_VALUE, 32'hffffffff, "ID");
@@ -345,7 +353,7 @@ diff -ruN old/tb/rmsc_tb.sv new/tb/rmsc_tb.sv
      unmapped[2] = 12'h040;
      unmapped[3] = 12'h100;
      unmapped[4] = 12'h818;
-@@ -755,6 +949,7 @@
+@@ -755,6 +950,7 @@
      reg_write(STATUS, 32'hffff_ffff);
      reg_write(FRAME_COUNT, 32'hffff_ffff);
      reg_write(ID, 32'h0);
@@ -353,7 +361,7 @@ diff -ruN old/tb/rmsc_tb.sv new/tb/rmsc_tb.sv
      reg_write(CTRL, 32'h0);
      reg_write(INT_STATUS, 32'hffff_ffff);
      for (int i = 0; i < 6; i++) begin
-@@ -765,6 +960,7 @@
+@@ -765,6 +961,7 @@
      reg_expect(STATUS, 32'h0, 32'hffffffff, "STATUS after a write");
      reg_expect(FRAME_COUNT, 32'h0, 32'hffffffff, "FRAME_COUNT after a write");
      reg_expect(ID, ID_VALUE, 32'hffffffff, "ID after a write");
@@ -361,7 +369,7 @@ diff -ruN old/tb/rmsc_tb.sv new/tb/rmsc_tb.sv
      reg_expect(CTRL, 32'h0, 32'hffffffff, "CTRL after a write of 0");
      reg_expect(INT_STATUS, 32'h0, 32'hffffffff, "INT_STATUS after W1C with nothing set");
      reg_expect(REFS_VALID, 32'h12, 32'hffffffff, "REFS_VALID after unmapped writes");
-@@ -878,6 +1074,7 @@
+@@ -878,6 +1075,7 @@
        fail($sformatf("INT_STATUS reads %h after the frame, expected 1", value));
      end
      reg_expect(FRAME_COUNT, 32'h1, 32'hffffffff, "FRAME_COUNT after the first frame");
@@ -369,7 +377,7 @@ diff -ruN old/tb/rmsc_tb.sv new/tb/rmsc_tb.sv
      expect_irq(1'b0, "FRAME_DONE with INT_ENABLE 0");
      reg_write(INT_ENABLE, 32'h1);
      expect_irq(1'b1, "FRAME_DONE with INT_ENABLE 1");
-@@ -911,6 +1108,16 @@
+@@ -911,6 +1109,16 @@
      expect_quiet(1500, "after a frame whose START was written twice");
      reg_expect(FRAME_COUNT, 32'h2, 32'hffffffff, "FRAME_COUNT after two START writes");
  
@@ -386,7 +394,7 @@ diff -ruN old/tb/rmsc_tb.sv new/tb/rmsc_tb.sv
      // Abort a frame with rst_n
      note("FRAME_ABORTED");
      reg_write(INT_ENABLE, 32'h2);
-@@ -924,10 +1131,26 @@
+@@ -924,10 +1132,26 @@
      expect_irq(1'b1, "FRAME_ABORTED with INT_ENABLE 2");
      reg_expect(STATUS, 32'h0, 32'hffffffff, "STATUS after rst_n mid-frame");
      reg_expect(FRAME_COUNT, 32'h2, 32'hffffffff, "FRAME_COUNT after an aborted frame");
@@ -413,7 +421,7 @@ diff -ruN old/tb/rmsc_tb.sv new/tb/rmsc_tb.sv
      // Access right after hresetn
      note("transfers in the first cycle after hresetn");
      reg_write(GHOST_THRESHOLD, 32'h44);
-@@ -981,6 +1204,7 @@
+@@ -981,6 +1205,7 @@
      repeat (500) @(posedge clk);
      reg_expect(STATUS, 32'h0, 32'h7, $sformatf("%s: STATUS after rst_n", what));
      reg_expect(INT_STATUS, 32'h2, 32'h3, $sformatf("%s: FRAME_ABORTED", what));
@@ -421,7 +429,7 @@ diff -ruN old/tb/rmsc_tb.sv new/tb/rmsc_tb.sv
      reg_write(INT_STATUS, 32'h2);
      dma.flush();
      start_frame();
-@@ -1154,6 +1378,7 @@
+@@ -1154,6 +1379,7 @@
        reg_read(INT_STATUS, value);
      end
      reg_expect(FRAME_COUNT, frame_count, 32'hffffffff, "FRAME_COUNT after the restarted frame");
@@ -429,7 +437,7 @@ diff -ruN old/tb/rmsc_tb.sv new/tb/rmsc_tb.sv
      reg_write(INT_ENABLE, 32'h1);
      expect_irq(1'b1, "FRAME_DONE before hresetn");
  
-@@ -1178,6 +1403,7 @@
+@@ -1178,6 +1404,7 @@
      repeat (100) @(posedge hclk);
      reg_expect(INT_STATUS, 32'h0, 32'h3, "INT_STATUS after a frame that hresetn cut");
      reg_expect(FRAME_COUNT, 32'h0, 32'hffffffff, "FRAME_COUNT after a frame that hresetn cut");

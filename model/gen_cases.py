@@ -323,6 +323,17 @@ def set_plane(raw, top, left, plane):
     raw[2 * top + 1:2 * (top + rows):2, 2 * left + 1:2 * (left + cols):2] = 16 * plane
 
 
+def case_thresholds_bit2():
+    # Take the frames of thresholds with CONF_THRESHOLD below the left vector's confidence by bit 2
+    # alone, so that a threshold with bit 2 set gives another vector.
+    case = case_thresholds()
+    confidence = case.config.conf_threshold
+    if not confidence & 4:
+        raise ValueError("the left vector's confidence 0x%02x has bit 2 clear" % confidence)
+    case.config.conf_threshold = confidence & ~4
+    return Case("thresholds_bit2", case.config, case.cur, case.refs, case.info)
+
+
 def case_blend_tie():
     config = model.FrameConfig(2, 2, (2, 2))
     rng = np.random.default_rng(111)
@@ -357,6 +368,7 @@ CASES = {
     "flat_then_texture": case_flat_then_texture,
     "ghost": case_ghost,
     "thresholds": case_thresholds,
+    "thresholds_bit2": case_thresholds_bit2,
     "blend_tie": case_blend_tie,
 }
 
@@ -417,6 +429,16 @@ def check_vectors(case, outputs):
     if 4 * differing < 3 * len(lower):
         return ["too few blocks see different above vectors"]
     return []
+
+
+def check_thresholds_bit2(case, outputs):
+    config = case.config
+    raised = model.FrameConfig(config.cols, config.rows, config.refs_valid,
+                               conf_threshold=config.conf_threshold | 4, ghost_threshold=config.ghost_threshold)
+    other = model.run_frame(raised, case.cur, case.refs, white_planes(case.refs))
+    vec_changes = sum(a != b for a, b in zip(outputs.vec, other.vec))
+    print("  against CONF_THRESHOLD 0x%02x: %d vector beats differ" % (config.conf_threshold | 4, vec_changes))
+    return [] if vec_changes else ["bit 2 of CONF_THRESHOLD changes no vector"]
 
 
 def check_ghost(case, outputs):
@@ -484,6 +506,7 @@ CASE_CHECKS = {
     "vectors": check_vectors,
     "ghost": check_ghost,
     "thresholds": check_thresholds,
+    "thresholds_bit2": check_thresholds_bit2,
     "blend_tie": check_blend_tie,
 }
 
