@@ -8,22 +8,27 @@ with ``make signoff`` and then ``make handoff``, which gathers every item into
 ``make handoff`` fails when the sign-off output is missing or judged another
 layout. Nothing in the folder is committed.
 
+The hand-off is release 1.1, the ECO's layout in ``build/eco1``, with the
+sign-off output of ``signoff/rmsc_eco1.toml``. ``make handoff-1.0`` gathers
+the same items of release 1.0 into ``build/handoff-1.0/``.
+
 Items
 -----
 
-The items of release 1.0 come from the release run r1, built from a clean
-checkout with an empty ``build/`` (``runs/release.rst``).
+The items of release 1.1 come from the release run r2, built from a clean
+checkout with an empty ``build/`` (``runs/release.rst``). Those of release 1.0
+came from run r1.
 
 ====================================  =========================================  ======================================
 item                                  file in ``build/handoff/``                 built by
 ====================================  =========================================  ======================================
-routed database and DEF               ``layout/final.odb``, ``final.def``        ``make finish``
-GDS, cells merged, no metal fill      ``layout/final.gds``                       ``make gds``
+routed database and DEF               ``layout/final.odb``, ``final.def``        ``make eco``
+GDS, cells merged, no metal fill      ``layout/final.gds``                       ``make eco``
 abstract LEF                          ``views/rmsc.lef``                         ``make handoff``
 Liberty of mode ``func``, SS, TT, FF  ``views/rmsc_{ss,tt,ff}.lib``              ``make handoff``, one corner a session
 netlist without taps, fill and decap  ``netlist/rmsc.v``                         ``make handoff``
 netlist with every cell and supply    ``netlist/rmsc_physical.v``                ``make handoff``
-SPEF                                  ``parasitics/rmsc.spef``                   ``make finish``
+SPEF                                  ``parasitics/rmsc.spef``                   ``make eco``
 SDC of each mode and corner           ``sdc/rmsc_{func,shift}_{ss,tt,ff}.sdc``   ``make handoff``
 grade set-up script and its derates   ``grade/rmsc_grade.tcl``, ``derates.txt``  ``make grade``
 pin order, checked                    ``pins/pin_order.txt``                     ``make handoff``
@@ -33,9 +38,9 @@ views against the block               ``view-check/func_{ss,ff}.txt``           
 sign-off figures                      ``signoff/report.txt``                     ``make signoff``
 static IR of each rail, drop map      ``signoff/ir/``, ``drop_map.png``          ``make signoff``
 power at the workload                 ``signoff/power/``                         ``make signoff``
-clock trunk by layer                  ``signoff/trunk.txt``                      ``make check-trunk``
-routed utilization                    ``signoff/utilization.txt``                ``make check-utilization``
-SLVT share of the routed netlist      ``signoff/slvt.txt``                       ``make slvt-routed``
+clock trunk by layer                  ``signoff/trunk.txt``                      ``make handoff``
+routed utilization                    ``signoff/utilization.txt``                ``make handoff``
+SLVT share of the routed netlist      ``signoff/slvt.txt``                       ``make handoff``
 ====================================  =========================================  ======================================
 
 The kit has one set of extraction rules, so one SPEF serves all three

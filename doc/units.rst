@@ -24,15 +24,15 @@ Conventions
 Configuration from the sequencer
 --------------------------------
 
-===========================  =====  ==========================================
-signal                       width  meaning
-===========================  =====  ==========================================
-``cfg_cols``                 7      ``C``
-``cfg_rows``                 8      ``R``
-``cfg_refs0``, ``cfg_refs1`` 2      valid references of cameras 0 and 1, at most ``NUM_REFS``
-``cfg_conf_threshold``       8
-``cfg_ghost_threshold``      8
-===========================  =====  ==========================================
+=============================  =====  ==========================================
+signal                         width  meaning
+=============================  =====  ==========================================
+``cfg_cols``                   7      ``C``
+``cfg_rows``                   8      ``R``
+``cfg_refs0``, ``cfg_refs1``   2      valid references of cameras 0 and 1, at most ``NUM_REFS``
+``cfg_conf_threshold``         8
+``cfg_ghost_threshold``        8
+=============================  =====  ==========================================
 
 Block position
 --------------
@@ -319,3 +319,12 @@ request and acknowledge, the done and abort events, and the reset crossings,
 with one end in each domain. Towards the sequencer it gives ``frame_go``
 (pulse) with the shadow's values held, and it takes ``frame_done`` (pulse)
 and ``busy``.
+
+In release 1.1, ``rmsc_cdc`` also counts the busy cycles of each frame on
+``clk`` (``cycle_count``, cleared by ``frame_go`` and the core reset,
+saturating at 24 bits) and holds the count of the frame that ended
+(``cycle_hold``, loaded on ``frame_done``, no reset) for ``rmsc_regs``, which
+copies it into FRAME_CYCLES (``frame_cycles``) on ``done_event``. The
+``hclk`` end remembers an acceptance that arrives before the done event of the
+frame ahead of it (``frame_queued``), and the ``clk`` end sends a done toggle
+only for a frame accepted since the last ``hresetn`` (``report_frame``).

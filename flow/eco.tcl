@@ -37,7 +37,6 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-set start_count [dict size $start_cells]
 set changed_nets [dict create]
 
 # output net of a start cell, or of the inverter that rebuilt a scan flop's Q
