@@ -46,3 +46,8 @@ c20,681e37c,route,16.5,0.0,7.3,6,4,8068.1,61427,as c19 with taps 50 um apart: 48
 c21,681e37c,signoff,,,,,,8030.7,60726,power and ir checks of c19 fed over all 35 M9 straps of each net instead of the bump array: 0.94% VDD and 0.80% VSS
 r1,77825f1,signoff,23.3,0.0,4.7,18,0,8030.7,60726,release run from a clean checkout with an empty build: make signoff (SIGNOFF PASS with 29 checks and the own checks) and make handoff; layout identical to c19
 ci4,0e6d602,place,35.8,0.0,-2.4,,,7881.7,59650,CI run in a clean clone with an empty HOME: function checks, grade derates, synthesis, placement, constraint and floorplan checks with self-tests, equivalence and early sign-off pass in 8 min 52 s
+s1,4e9fafb,signoff,23.3,0.0,4.7,18,0,8030.7,60726,release 1.0 rebuilt on this machine from an empty build: SIGNOFF PASS with 29 checks and every own check; routed DEF MD5 1776b70684e85175883db74522eccb04
+s2,77825f1,route,,,,,,8030.7,60726,routed DEF built from a clean checkout of 77825f1: MD5 1776b70684e85175883db74522eccb04, equal to s1's
+x6,38f5b97,signoff,,,,,,7981.6,61307,working tree after 38f5b97: first full sign-off of the release 1.1 ECO: equivalence failed on 50 registers (a start net reused by name had inverted polarity) with the gate-level runs; 299 start cells moved and taps unfixed; twelve inputs without their port buffer
+x7,c9f1903,signoff,24.8,0.0,4.6,,0,7982.9,61287,ECO with start cells locked and reuse checked by function: every check passes but frozen (115 removed cells not yet listed) and record (no row for rmsc_eco1); utilization 52.81%; IR 1.20% VDD and 1.04% VSS
+x8,1196f79,signoff,24.8,0.0,4.6,,0,7982.9,61287,x7's layout signed off with --record to write the rows of rmsc_eco1 in runs/signoff.csv

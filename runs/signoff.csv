@@ -21,3 +21,25 @@ rmsc,setup_slack_ns,0.023269
 rmsc,synth_cells,44518
 rmsc,timed_endpoints,37804
 rmsc,wire_length_um,359217
+rmsc_eco1,bench_block_cycles,256
+rmsc_eco1,bench_block_cycles_lat400,256
+rmsc_eco1,bench_block_cycles_lat600,259
+rmsc_eco1,bench_block_cycles_lat800,283
+rmsc_eco1,bench_block_mean_cycles,256.4
+rmsc_eco1,bench_block_mean_cycles_lat400,256.4
+rmsc_eco1,bench_block_mean_cycles_lat600,291.1
+rmsc_eco1,bench_block_mean_cycles_lat800,331.6
+rmsc_eco1,bench_frame_cycles,27703
+rmsc_eco1,cell_area_um2,7982.89
+rmsc_eco1,core_area_um2,27322.6
+rmsc_eco1,die_area_um2,28811.1
+rmsc_eco1,excepted_endpoints,1308
+rmsc_eco1,exceptions,20
+rmsc_eco1,hold_slack_ns,0.004578
+rmsc_eco1,max_delays_ns,12.909
+rmsc_eco1,period_ns,0.909
+rmsc_eco1,power_mw,60.2871
+rmsc_eco1,setup_slack_ns,0.024762
+rmsc_eco1,synth_cells,44951
+rmsc_eco1,timed_endpoints,38100
+rmsc_eco1,wire_length_um,371083
