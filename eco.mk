@@ -100,9 +100,11 @@ eco: $(ECO_PNR)/final.gds
 eco-function: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/rmsc_eco1-function -j $(SIGNOFF_JOBS)
 
-# the ECO's final netlist against the patched RTL
+# The ECO's final netlist against the patched RTL. The netlist is taken as it stands, because with
+# another SYNTH_DIR the layout rules would see the patched synthesis as the netlist of release 1.0.
 eco-equivalence: $(ECO_FINAL)/rmsc.v eco-synth
-	$(MAKE) equivalence EQ_NETLIST=$(ECO_FINAL)/rmsc.v SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+	$(MAKE) equivalence EQ_NETLIST=$(ECO_FINAL)/rmsc.v SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
+		-o $(ECO_FINAL)/rmsc.v
 
 # unit checks of the frame count and of the crossing, with self-tests
 eco-unit: eco-src
