@@ -164,9 +164,11 @@ handoff-selftest: $(HANDOFF_DIR)/layout/final.def $(HANDOFF_LEF) $(HANDOFF_DIR)/
 	@grep -q "^FAIL: vec_ready: .* 410 ps, the interface states 400" $(HANDOFF_WORK)/selftest/groups.log || \
 		{ echo "selftest: the budget check failed for another reason"; exit 1; }
 	@if python3 scripts/handoff_signoff.py $(HANDOFF_SIGNOFF) $(HANDOFF_WORK)/selftest/signoff \
-		--def $(HANDOFF_WORK)/selftest/damaged.def --gds $(HANDOFF_DIR)/layout/final.gds > $(HANDOFF_WORK)/selftest/signoff.log 2>&1 || \
+		--def $(HANDOFF_WORK)/selftest/damaged.def --gds $(HANDOFF_DIR)/layout/final.gds --layout-dir $(HANDOFF_PNR) \
+		> $(HANDOFF_WORK)/selftest/signoff.log 2>&1 || \
 		python3 scripts/handoff_signoff.py $(HANDOFF_WORK)/selftest/none $(HANDOFF_WORK)/selftest/signoff \
-		--def $(HANDOFF_DIR)/layout/final.def --gds $(HANDOFF_DIR)/layout/final.gds >> $(HANDOFF_WORK)/selftest/signoff.log 2>&1; \
+		--def $(HANDOFF_DIR)/layout/final.def --gds $(HANDOFF_DIR)/layout/final.gds --layout-dir $(HANDOFF_PNR) \
+		>> $(HANDOFF_WORK)/selftest/signoff.log 2>&1; \
 	then cat $(HANDOFF_WORK)/selftest/signoff.log; echo "selftest: the sign-off figures were taken from another layout or none"; exit 1; fi
 	@grep "^FAIL" $(HANDOFF_WORK)/selftest/signoff.log
 	@echo "selftest: the pin, budget and sign-off checks failed their damaged inputs, as they must"
@@ -226,7 +228,7 @@ $(HANDOFF_SIGNOFF)/report.json:
 $(HANDOFF_DIR)/signoff/report.txt: $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_DIR)/layout/final.def $(HANDOFF_DIR)/layout/final.gds \
 		scripts/handoff_signoff.py
 	python3 scripts/handoff_signoff.py $(HANDOFF_SIGNOFF) $(@D) --def $(HANDOFF_DIR)/layout/final.def \
-		--gds $(HANDOFF_DIR)/layout/final.gds
+		--gds $(HANDOFF_DIR)/layout/final.gds --layout-dir $(HANDOFF_PNR)
 
 $(HANDOFF_DIR)/signoff/drop_map.png: $(HANDOFF_DIR)/signoff/report.txt scripts/drop_map.py
 	python3 scripts/drop_map.py $(@D)/ir --def $(HANDOFF_DIR)/layout/final.def --out $@ > $(@D)/drop_map.txt; \

@@ -36,11 +36,15 @@ def digest(path):
     return hasher.hexdigest()
 
 
-def judged(report, layout):
+def judged(report, layout, folder=None):
     """Fail unless the sign-off judged exactly the files of this layout."""
     inputs = report.get("inputs", {})
     for suffix, path in layout:
-        keys = [key for key in inputs if key.endswith(suffix)]
+        # An ECO's sign-off also lists the layout that it started from, so take the layout's own folder.
+        if folder:
+            keys = [key for key in inputs if key == folder.rstrip("/") + suffix]
+        else:
+            keys = [key for key in inputs if key.endswith(suffix)]
         if len(keys) != 1:
             raise SignoffError(f"the sign-off lists {len(keys)} inputs ending in {suffix}, so its layout is unknown")
         if inputs[keys[0]] != digest(path):
@@ -54,6 +58,7 @@ def main():
     parser.add_argument("output", help="folder to write")
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the hand-off")
     parser.add_argument("--gds", required=True, help="GDS of the hand-off")
+    parser.add_argument("--layout-dir", help="folder of the layout's final.def and final.gds, as the sign-off names it")
     args = parser.parse_args()
     try:
         path = os.path.join(args.signoff, "report.json")
@@ -62,7 +67,7 @@ def main():
         with open(path) as handle:
             report = json.load(handle)
         print(f"signoff: {path}, verdict {report.get('verdict')}", flush=True)
-        judged(report, [("/final.def", args.def_file), ("/final.gds", args.gds)])
+        judged(report, [("/final.def", args.def_file), ("/final.gds", args.gds)], args.layout_dir)
 
         # copy the tables that the drop map and the power figures come from
         os.makedirs(os.path.join(args.output, "ir"), exist_ok=True)
