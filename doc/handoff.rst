@@ -15,7 +15,7 @@ the same items of release 1.0 into ``build/handoff-1.0/``.
 Items
 -----
 
-The items of release 1.1 come from the release run r2, built from a clean
+The items of release 1.1 come from the release run r3, built from a clean
 checkout with an empty ``build/`` (``runs/release.rst``). Those of release 1.0
 came from run r1.
 

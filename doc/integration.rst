@@ -4,8 +4,8 @@ Mudstone-RMSC integration notes
 These notes are for the SoC team that places ``rmsc`` twice beside the ISP's
 DMA block. The ports and registers are in ``doc/interface.rst``, and the files
 that you receive are listed in ``doc/handoff.rst``. Figures measured on the
-layout come from the release run r1 (commit 77825f1), whose layout is the same
-as that of run c19, unless a table names another run.
+layout come from the release run r3 of release 1.1 (``runs/release.rst``),
+unless a table names another run. Release 1.0's came from run r1.
 
 Placement and pins
 ------------------
@@ -31,7 +31,7 @@ allow.
 
 On the north edge each stream has its data bits first, LSB westmost, then its
 ``valid`` and its ``ready``. The x figures are pin centres measured from the
-die's west edge in run r1.
+die's west edge in run r1, and the ECO of release 1.1 left every pin as it was.
 
 ======  ====  =====  ==============
 stream  pins  layer  x (um)
@@ -48,7 +48,7 @@ vec     34    M5     205.8 to 212.5
 The west pins run from north to south in the order of the west edge table of
 ``doc/interface.rst``, each bus with bit 0 northmost, and alternate between
 M4 and M6. The y figures are pin centres measured from the die's south edge
-in run r1.
+in run r1, and the ECO of release 1.1 left every pin as it was.
 
 =====================================================  ====  =============
 ports                                                  pins  y (um)
@@ -77,15 +77,18 @@ flops and the AHB-Lite fabric are clocked at that time, taking the mean
 arrival at the registers behind the ports below as the block's insertion
 delay.
 
-========  ==============  =====  =====  =====  ============================
-clock     port registers  SS     TT     FF     largest offset from the mean
-========  ==============  =====  =====  =====  ============================
-``clk``   1,702           220.9  164.7  136.6  8.6, 5.5 and 4.7
-``hclk``  118             109.4  80.8   66.5   2.9, 3.4 and 3.3
-========  ==============  =====  =====  =====  ============================
+========  =====  =====  =====
+clock     SS     TT     FF
+========  =====  =====  =====
+``clk``   221.4  165.0  136.7
+``hclk``  112.8  83.4   68.6
+========  =====  =====  =====
 
-All values are in ps from the clock pin, at the SS, TT and FF corners of run
-r1. The inputs are timed as driven by a ``BUFx2_ASAP7_75t_L`` and the outputs
+The values are the mean clock arrival at the registers, in ps from the clock
+pin, at the SS, TT and FF corners of run r3 (``timing/summary.txt`` of the
+hand-off). Release 1.0 read 220.9, 164.7 and 136.6 on ``clk`` and 109.4, 80.8
+and 66.5 on ``hclk`` (run r1), because the ECO's new flops hang under leaf
+buffers of their own. The inputs are timed as driven by a ``BUFx2_ASAP7_75t_L`` and the outputs
 with a 5 fF load (``constraints/rmsc_ports.tcl``). Your drivers must be at
 least that strong and your loads no heavier.
 
@@ -94,26 +97,27 @@ Hold margin at the ports
 
 The constraints give every input and output a minimum delay of 0 from the
 mean clock arrival. The margins below are the hold slack left at the ports in
-run r1, after the 8 ps hold uncertainty, from the hand-off's timing sessions
-(``timing/port_groups.txt``). An input may change up to its margin before the
-clock reaches the block's port registers, and an output keeps its old value
-for at least its margin after that.
+run r3 (release 1.1), after the 8 ps hold uncertainty, from the hand-off's
+timing sessions (``timing/port_groups.txt``). An input may change up to its
+margin before the clock reaches the block's port registers, and an output
+keeps its old value for at least its margin after that.
 
 ===================================  ================  =================  =====
 ports                                input (SS/TT/FF)  output (SS/TT/FF)  mode
 ===================================  ================  =================  =====
-tile, refw, preq, patch, bayer, wpl  35.6/22.8/7.4     97.1/66.6/44.4     func
-vec                                  58.4/39.2/19.0    94.1/64.9/50.2     func
-AHB-Lite, ``hresetn``, ``irq``       35.8/21.3/10.1    111.8/72.5/49.5    func
-``scan_in``, ``scan_out``            29.7/22.9/9.0     134.0/90.7/60.3    shift
+tile, refw, preq, patch, bayer, wpl  35.2/23.2/8.0     96.7/66.2/43.9     func
+vec                                  57.6/38.9/19.5    93.7/64.6/43.0     func
+AHB-Lite, ``hresetn``, ``irq``       36.3/22.2/10.3    120.2/77.8/52.8    func
+``scan_in``, ``scan_out``            53.3/37.3/18.8    149.3/94.3/62.3    shift
 ===================================  ================  =================  =====
 
 Values are in ps. The layout flow repairs hold to a margin of 2 ps at the
 clock tree and 4 ps at the global routes on every register, and to 10 ps on
-every data and scan input, on its estimates. After extraction the stream
-inputs keep 7.4 ps at FF (``tile_data[9]``). A top level that times the block
-flat usually reads hold at the ports a few ps worse than the block alone, so
-the DMA must launch the stream inputs from the balanced edge, with no early
+every data and scan input, on its estimates, and the ECO of release 1.1 to
+5 ps on the paths that it touches. After extraction the stream inputs keep
+8.0 ps at FF (``tile_data[9]``). A top level that times the block flat
+usually reads hold at the ports a few ps worse than the block alone, so the
+DMA must launch the stream inputs from the balanced edge, with no early
 clock.
 
 Resets
@@ -225,35 +229,47 @@ block, and the SoC's own drop down to the bumps comes on top of the block's.
 The block's grid joins the M1 and M2 rails through single-cut stacks to
 0.16 um M7 straps, and these to a mesh of 2.0 um M8 and M9 straps, 6.0 um
 apart for each net. Its drop budget is derived in ``doc/spec.rst`` (Power
-grid). Its worst drop in run r1:
+grid). Its worst drop in run r3 (release 1.1), beside release 1.0's:
 
-========================================  ============================  ======================================
-figure                                    VDD                           VSS
-========================================  ============================  ======================================
-worst static drop, fed at the bump array  1.11%, 7.8 mV                 1.18%, 8.3 mV
-where                                     a buffer at (149.6, 50.0) um  pins of window bank 1, (77.9, 79.1) um
-feed points under the 16 um pads          230                           207
-fed over every M9 strap instead (c21)     0.94%, 6.6 mV                 0.80%, 5.6 mV
-========================================  ============================  ======================================
+======================================================  ==========================================  ======================================
+figure                                                  VDD                                         VSS
+======================================================  ==========================================  ======================================
+worst static drop, fed at the bump array (r3)           1.20%, 8.4 mV                               1.04%, 7.3 mV
+where                                                   a new clock leaf buffer, (99.5, 46.2) um    pins of window bank 1, (77.9, 79.1) um
+feed points under the 16 um pads                        230                                         207
+fed at each pad's centre, one point a strap (r3)        1.54%, 10.8 mV                              1.23%, 8.6 mV
+feed points at the pads' centres                        30                                          27
+release 1.0, fed at the bump array (r1)                 1.11%, 7.8 mV                               1.18%, 8.3 mV
+release 1.0, fed over every M9 strap (c21)              0.94%, 6.6 mV                               0.80%, 5.6 mV
+======================================================  ==========================================  ======================================
 
-The block's own drop takes 1.2 of the 3 points. The rest covers the SRAM
+The block's own drop takes about 1.2 of the 3 points. The rest covers the SRAM
 power, which is an estimate, and your own drop down to the bumps must be
-added to the block's.
+added to the block's. How much of the drop depends on your bump connection
+shows in the comparison. Fed at one point a strap at each pad's centre, as in
+run b12, the worst drop rises from 1.20% to 1.54% on VDD and from 1.04% to
+1.23% on VSS (``make eco-ir-centre``), a fifth to a quarter more, and both stay
+near half the limit. If your bump connection reaches the block's straps only
+at the pads' centres, count on the higher figures.
 
 ``make drop-map`` draws the drop of both rails from a sign-off run's IR
-tables, with the bumps and the worst point marked, into ``build/signoff/rmsc/drop_map.png``.
+tables, with the bumps and the worst point marked, into ``build/signoff/rmsc/drop_map.png``, and
+``make signoff`` draws that of release 1.1 into ``build/signoff/rmsc_eco1/drop_map.png``.
 
 The power figures below come from the workload run of the testbench in mode
-``func`` at TT, in run r1.
+``func`` at TT, in run r3. The workload run of release 1.1 ends with five
+small frames after the workload itself, which doubles its length (56.1 us
+against 25.6 us) at a lower average activity, so its figures are lower than
+release 1.0's (67.5 mW in run r1) without any change of the design's power.
 
 ==========  ====  =======================================================
 part        mW    source
 ==========  ====  =======================================================
-SRAMs       42.4  Liberty of the abstract models, plus 24 mW of estimates
-flops       12.7  kit Liberty
-logic       7.5   kit Liberty
+SRAMs       36.5  Liberty of the abstract models, plus 24 mW of estimates
+flops       12.5  kit Liberty
+logic       6.3   kit Liberty
 clock tree  5.0   kit Liberty
-total       67.5  1.3 mW of it leakage
+total       60.3  1.3 mW of it leakage
 ==========  ====  =======================================================
 
 The SRAM figure, the total and the IR drop are estimates, because the SRAMs
@@ -266,16 +282,17 @@ Scan
 ----
 
 Each flop is on one of 16 scan chains, and each chain stays within one clock
-domain. The chain lengths come from the scan stitching of the layout of run
-r1.
+domain. The chain lengths come from the scan stitching of release 1.0 and the
+ECO of release 1.1, which appended its 74 new flops to the chains' ends (run
+r3).
 
-=======  ========  =====  =============
-chains   clock     flops  pattern out
-=======  ========  =====  =============
-0 to 2   ``clk``   579    inverted
-3 to 14  ``clk``   578    as shifted in
-15       ``hclk``  162    as shifted in
-=======  ========  =====  =============
+==================  ========  =====  =============
+chains              clock     flops  pattern out
+==================  ========  =====  =============
+0 to 3, 5, 6, 8     ``clk``   582    as shifted in
+4, 7, 9 to 14       ``clk``   581    inverted
+15                  ``hclk``  187    inverted
+==================  ========  =====  =============
 
 Each scan flop passes its scan input on inverted, because no ASAP7 scan flop
 has a Q output. A chain of odd length therefore returns its pattern inverted.
@@ -284,12 +301,12 @@ To shift:
 1. Set ``test_mode`` and ``scan_en`` to 1 and hold ``rst_n`` and ``hresetn``
    at 1.
 2. Clock ``clk`` and ``hclk`` together at up to 100 MHz.
-3. Shift 579 cycles to load or unload all chains, about 5.8 us at 100 MHz.
+3. Shift 582 cycles to load or unload all chains, about 5.8 us at 100 MHz.
 
 In ``test_mode`` the ``rst_n`` synchronizer is bypassed, so that the reset is
 controlled from its pin during capture. ``make check-scan`` shifts a pattern
-through the chains of the routed netlist in the simulator, and in run r1 it
-checked 1,536 bits on the 16 chains with none wrong.
+through the chains of the routed netlist in the simulator, and in run r3 it
+checked 1,536 bits on the 16 chains of release 1.1 with none wrong.
 
 What the timing views leave out
 -------------------------------
@@ -299,7 +316,7 @@ The Liberty views of ``rmsc`` (``rmsc_ss.lib``, ``rmsc_tt.lib`` and
 ``func``, one corner a session, from the constraints without the driving cell.
 ``make view-check`` times each port group through the SS and FF views against
 the port budgets and compares the slack with the routed block's own timing.
-In run r1 every group agreed within 3.1 ps, against a tolerance of 4 ps, once
+In run r3 every group agreed within 3.1 ps, against a tolerance of 4 ps, once
 you add what the views leave out:
 
 1. The clock-to-output arcs carry no derates. Put the corner's cell derates

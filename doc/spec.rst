@@ -541,7 +541,7 @@ domain (the frame's cycle count, its held copy and the report flag of finding
 E1 of ``doc/design_review.rst``) and 25 in the ``hclk`` domain (FRAME_CYCLES
 and the queued-frame flag). They are appended to the ends of their domain's
 chains, each to the shortest chain, so that the ``clk`` chains hold 581 or 582
-flops and the ``hclk`` chain 187, and a full shift takes about 5.9 us.
+flops and the ``hclk`` chain 187, and a full shift still takes about 5.8 us.
 
 Floorplan
 ---------

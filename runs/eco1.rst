@@ -92,4 +92,4 @@ Run x7 passed every check but two: the frozen placement, on the 115 removed
 cells, which ``signoff/rmsc_eco1.toml`` now lists with their reason, and the
 record, which had no row for ``rmsc_eco1``. Run x8 recorded it.
 
-Run r2 is the release run (``runs/release.rst``).
+Run r3 is the release run (``runs/release.rst``).

@@ -84,3 +84,87 @@ Nothing was open, so the release bars ran on the same build (23 min 45 s):
    SIGNOFF PASS rmsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Its ``report.json`` gives the verdict PASS with ``release`` true.
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the routed database of release 1.0
+(``runs/eco1.rst``). Run r3 built it from a clean checkout of 5ba6bd6 with an
+empty ``build/``, and gathered the hand-off on b7b1459, which changes only the
+hand-off's copy of the sign-off figures:
+
+.. code-block:: text
+
+   make signoff        81 min 10 s, from synthesis of both releases to the own checks of both layouts
+   make handoff        the hand-off of release 1.1 into build/handoff/
+   make view-check     the timing views against the block
+   make eco-ir-centre  power and IR drop fed at each pad's centre
+
+``make signoff`` gave SIGNOFF PASS for ``rmsc`` (29 checks) and for
+``rmsc_eco1`` (30 checks, the frozen check and the record among them). Every
+own check passed: the rebuilt 1.0 DEF (MD5 1776b70684e85175883db74522eccb04)
+against the one built from 77825f1, the own checks of release 1.0, and on the
+ECO's layout the floorplan and supply layers, trunk, utilization, scan shift,
+four-state reset of the patched RTL, SLVT share, grade derates, drop map and
+start-up cost, the equivalence of the ECO's final netlist with the patched RTL
+(proved), the unit and crossing checks with their self-tests, and the mutants
+of the new lines (39 of 40 killed, one equivalent). The ECO's DEF came out
+byte for byte the same as that of runs x7 and x8 (MD5
+cd24f5bcabc250bbd16856c9115a1b52).
+
+Run r2, on 31abddb before it, gave the same two SIGNOFF PASS verdicts and the
+same own checks of both layouts, and then stopped in the ECO's equivalence
+target. With ``SYNTH_DIR`` set for the patched synthesis, its sub-make took
+that netlist for release 1.0's and laid out release 1.0 again from it, which
+also rewrote the chain report that the ECO reads. The steps that followed in
+that tree remade the ECO on the wrong chain report, so none of them counts.
+Commit 5ba6bd6 fixes the target, and run r3 repeats the release.
+
+=====  =============  ======  ======  =======  ===  ========  ======  ======
+run    configuration  WNS ps  TNS ps  hold ps  DRC  area um2  cells   util
+=====  =============  ======  ======  =======  ===  ========  ======  ======
+r3     ``rmsc``       23.3    0.0     4.7      0    8,030.7   60,726  52.98%
+r3     ``rmsc_eco1``  24.8    0.0     4.6      0    7,982.9   61,287  52.81%
+=====  =============  ======  ======  =======  ===  ========  ======  ======
+
+The flow's own stages of the ECO read:
+
+.. code-block:: text
+
+   eco: 74 registers and 377 cells added, 27 registers rewired
+   eco: 115 cells that drove nothing removed
+   eco_edit: setup WNS -258.6 ps, TNS -5041.0 ps, hold WNS 4.9 ps, TNS 0.0 ps, 61070 cells, 8081.0 um2
+   eco: utilization 53.24%, 147.5 um2 to give back for 52.70%
+   eco: 4157 cells swapped to a smaller size, 859 put back, 117.8 um2 given back
+   eco_repaired: setup WNS 15.0 ps, TNS 0.0 ps, hold WNS 5.3 ps, TNS 0.0 ps, 61287 cells, 7982.9 um2
+   route: 0 antenna violations, 4 routing markers
+   final: setup WNS 13.8 ps, TNS 0.0 ps, hold WNS 5.1 ps, TNS 0.0 ps, 61287 cells, 7982.9 um2
+
+The four routing markers are the abutting SRAM obstructions that release 1.0
+shows as well; the sign-off's DRC counts none.
+
+Sign-off lines of ``rmsc_eco1``:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS rmsc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   setup/func/SS 0.024762 ns (at least 0), g_ref[1].u_matcher.pairs[261]$_DFF_P_/QN to g_ref[1].u_matcher.sads[110]$_DFF_P_/D
+   hold/func/FF 0.004578 ns (at least 0), u_vector_packer.ring[2][17]$_DFFE_PP_/QN to u_vector_packer.ring[2][15]$_DFFE_PP_/SI
+   drop/VDD 1.2037 % (at most 3), 8.43 mV at eco1_clkbuf_clk_1 (99.468, 46.17)
+   drop/VSS 1.0449 % (at most 3), 7.31 mV at g_window[1].u_bank.u_bank (77.89, 79.104)
+
+The frozen check's figures: 676 cells added, 115 removed (all listed in
+``signoff/rmsc_eco1.toml``), 4,108 resized, none moved, 10,623 nets
+rerouted. The views agreed with the block within 3.1 ps (tile_ready setup at
+FF) against a tolerance of 4 ps, and fed at each
+pad's centre the drop read 1.54% on VDD and 1.23% on VSS.
+
+The release bars (``--release``) were not run for release 1.1: the time of
+this round went to the repeat run r3, and finding E2 stays open with the
+customer.
