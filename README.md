@@ -12,7 +12,8 @@ This is **release 1.1**, commit 5ba6bd6, signed off by run r3 from a clean
 checkout with an empty `build/`; its hand-off was gathered on b7b1459, which
 changes only the hand-off's copy of the sign-off figures. Release 1.1 is a
 functional ECO on the routed database of release 1.0 (commit 77825f1), which
-stays buildable as it was. The later commits add only records and documents.
+stays buildable as it was. The commits after b7b1459 add only records and
+documents.
 
 ![Routed rmsc](doc/layout.png)
 
