@@ -54,3 +54,4 @@ x8,1196f79,signoff,24.8,0.0,4.6,,0,7982.9,61287,x7's layout signed off with --re
 ci5,31abddb,place,35.8,0.0,-2.4,,,7881.7,59650,CI run in a clean clone with an empty HOME beside the release run r2: the checks of ci4 and the lock design and bench of release 1.1 with its unit and crossing checks pass in 15 min 29 s
 r2,31abddb,signoff,24.8,0.0,4.6,,0,7982.9,61287,first release run of 1.1 from a clean checkout: SIGNOFF PASS for rmsc and rmsc_eco1 and the own checks of both layouts; the ECO's equivalence target then laid out 1.0 again from the patched netlist (fixed in 5ba6bd6) and rewrote the chain report so the later steps remade the ECO and do not count
 r3,5ba6bd6,signoff,24.8,0.0,4.6,,0,7982.9,61287,release run of 1.1 from a clean checkout: make signoff in 81 min 10 s gave SIGNOFF PASS for rmsc (29 checks) and rmsc_eco1 (30 checks) with every own check on both layouts; ECO DEF identical to x7's; equivalence proved; 39 of 40 new-line mutants killed and one equivalent; make handoff on b7b1459 (81 files) and make view-check (3.1 ps); pad-centre feed 1.54% VDD and 1.23% VSS
+ci6,2a5cdcc,place,35.8,0.0,-2.4,,,7881.7,59650,CI run in a clean clone with an empty HOME on the release records: the checks of ci5 pass in 12 min 48 s
