@@ -119,12 +119,13 @@ def check(mutant, runs, args):
     rtl = make_rtl(folder, mutant, args.rtl)
     failed = []
     bench_runs = [run for run in runs if run not in ("unit", "crossing")]
+    width = ["--bits", str(args.bits)] if args.bits else []
 
     # Run the unit checks first, because they need no bench build
-    if "unit" in runs and not script_passes("tests/eco1/run_unit.sh", rtl, folder, "--jobs", "1"):
+    if "unit" in runs and not script_passes("tests/eco1/run_unit.sh", rtl, folder, "--jobs", "1", *width):
         failed.append("unit")
     if "crossing" in runs and not failed and not script_passes("tests/eco1/run_crossing.sh", rtl, folder,
-                                                                "--seeds", "20"):
+                                                                "--seeds", "20", *width):
         failed.append("crossing")
     if bench_runs and not failed:
         simv = build_bench(rtl, folder, args.tb)
@@ -149,6 +150,8 @@ def main():
     parser.add_argument("--work", default="build/eco1/mutants")
     parser.add_argument("--jobs", type=int, default=8, help="parallel builds, one thread each")
     parser.add_argument("--only", nargs="*", help="names of the mutants to check")
+    parser.add_argument("--bits", type=int, choices=(24, 32), help="width of the cycle count for the unit and "
+                        "crossing checks (default: their own, 24)")
     args = parser.parse_args()
 
     args.rtl = os.path.abspath(args.rtl)

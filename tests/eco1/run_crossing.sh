@@ -7,26 +7,32 @@ here=tests/eco1/crossing
 rtl=build/eco1/src/rtl
 work=build/eco1/unit/crossing
 seeds=40
+bits=24
 selftest=0
 while [ $# -gt 0 ]; do
   case $1 in
     --rtl) rtl=$2; shift 2 ;;
     --work) work=$2; shift 2 ;;
     --seeds) seeds=$2; shift 2 ;;
+    --bits) bits=$2; shift 2 ;;
     --selftest) selftest=1; shift ;;
-    *) echo "usage: tests/eco1/run_crossing.sh [--rtl DIR] [--work DIR] [--seeds N] [--selftest]"; exit 2 ;;
+    *) echo "usage: tests/eco1/run_crossing.sh [--rtl DIR] [--work DIR] [--seeds N] [--bits 24|32] [--selftest]"; exit 2 ;;
   esac
 done
+case $bits in
+  24|32) ;;
+  *) echo "FAIL: --bits must be 24 or 32"; exit 2 ;;
+esac
 command -v verilator > /dev/null || { echo "FAIL: the simulator is not installed"; exit 1; }
 
 # Build the bench on one copy of the RTL, with the synchronizer that may hold a changed input for a cycle.
 build() {
   local source=$1
   local objects=$2
-  echo "crossing: building from $source"
+  echo "crossing: building from $source, $bits-bit count"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module crossing_tb --Mdir "$objects" \
-    -o simv "$here/crossing_tb.sv" "$here/crossing_top.v" "$here/rmsc_sync_jitter.v" "$source/rmsc_cdc.v" \
-    "$source/rmsc_regs.v" > "$objects.build.log" 2>&1 || { echo "crossing: build failed, see $objects.build.log"; return 1; }
+    -o simv "+define+COUNT_BITS=$bits" "$here/crossing_tb.sv" "$here/crossing_top.v" "$here/rmsc_sync_jitter.v" \
+    "$source/rmsc_cdc.v" "$source/rmsc_regs.v" > "$objects.build.log" 2>&1 || { echo "crossing: build failed, see $objects.build.log"; return 1; }
 }
 
 # Run every case for each seed, with and without the jitter, and count the runs that fail.
@@ -34,7 +40,7 @@ run_all() {
   local objects=$1
   local failed=0
   local runs=0
-  for test in basic pending hreset_mid hreset_queued rst_end hreset_end read_stream; do
+  for test in basic wide pending hreset_mid hreset_queued rst_end hreset_end read_stream; do
     # The queued case needs the done event one cycle late every time, so it runs without the random jitter.
     local late=""
     local variants=("" +jitter)

@@ -1,8 +1,16 @@
 // Frame-done crossing testbench
 `timescale 1ns/1ps
+`ifndef COUNT_BITS
+`define COUNT_BITS 24
+`endif
 module crossing_tb;
   localparam logic [11:0] CTRL = 12'h000, STATUS = 12'h004, INT_STATUS = 12'h008, FRAME_COUNT = 12'h020,
                           ID = 12'h024, FRAME_CYCLES = 12'h028;
+  localparam int BITS = `COUNT_BITS;
+  localparam longint SATURATED = (64'd1 << BITS) - 1;
+
+  // REVISION went from 1 to 2 when the count grew to 32 bits
+  localparam logic [31:0] ID_VALUE = BITS > 24 ? 32'h524d_0022 : 32'h524d_0012;
   logic clk = 0, hclk = 0, rst_n = 0, hresetn = 0;
   logic ahb_hsel = 0, ahb_hwrite = 0;
   logic [11:0] ahb_haddr = 0;
@@ -94,6 +102,26 @@ module crossing_tb;
     repeat (12) @(posedge hclk);
   endtask
 
+  // Set the count mid-frame to stand for a frame too long to simulate, and read it back
+  task automatic run_preloaded(input longint preload, input int after, input int length);
+    longint total;
+    logic [31:0] expected;
+    logic [31:0] value;
+    total = preload - after + length;
+    expected = 32'(total > SATURATED ? SATURATED : total);
+    frame_length = length;
+    write(CTRL, 1);
+    wait (dut.busy);
+    @(negedge clk);
+    while (64'(dut.u_cdc.cycle_count) != 64'(after)) @(negedge clk);
+    dut.u_cdc.cycle_count = BITS'(preload);
+    wait (!dut.busy);
+    repeat (12) @(posedge hclk);
+    read(FRAME_CYCLES, value);
+    $display("count set to 0x%0h after %0d of %0d cycles reads 0x%h", preload, after, length, value);
+    if (value !== expected) fail($sformatf("FRAME_CYCLES %h, expected %h", value, expected));
+  endtask
+
   task automatic pulse_hresetn(input int cycles);
     @(posedge hclk); #0.1; hresetn = 0;
     repeat (cycles) @(posedge hclk);
@@ -114,7 +142,7 @@ module crossing_tb;
 
     if (test == "basic") begin
       expect_reg(FRAME_CYCLES, 0, "FRAME_CYCLES after reset");
-      expect_reg(ID, 32'h524d_0012, "ID");
+      expect_reg(ID, ID_VALUE, "ID");
       expect_reg(12'h02c, 0, "0x02c");
       expect_reg(12'h03c, 0, "0x03c");
       expect_reg(12'h040, 0, "0x040");
@@ -133,8 +161,22 @@ module crossing_tb;
         run_frame(length);
         read(FRAME_CYCLES, value);
         $display("frame of %0d cycles reads %0d (0x%h)", length, value, value);
-        if (value != ((length > 24'hffffff) ? 24'hffffff : length)) fail("saturation");
+        if (value != ((length > SATURATED) ? 32'(SATURATED) : length)) fail("saturation");
       end
+    end
+
+    if (test == "wide") begin
+      // count frames at and beyond the saturation bound, and bit patterns across the whole register
+      run_preloaded(SATURATED - 151, 50, 200);
+      run_preloaded(SATURATED - 150, 50, 200);
+      run_preloaded(SATURATED - 149, 50, 200);
+      run_preloaded(SATURATED, 20, 200);
+      run_frame(300);
+      expect_reg(FRAME_CYCLES, 300, "FRAME_CYCLES after a saturated frame");
+      run_preloaded((64'd1 << (BITS - 1)) - 100, 50, 200);
+      run_preloaded(64'hA5A5_A5A5_A5A5_A5A5 & SATURATED, 10, 100);
+      run_preloaded(64'h5A5A_5A5A_5A5A_5A5A & SATURATED, 10, 100);
+      expect_reg(FRAME_COUNT, 8, "FRAME_COUNT after the wide frames");
     end
 
     if (test == "pending") begin
@@ -253,7 +295,7 @@ module crossing_tb;
       ahb_htrans = 0; ahb_hsel = 0;
       @(posedge hclk); #0.1;
       $display("first-cycle read of %h returns %h", ahb_haddr, ahb_hrdata);
-      if (ahb_hrdata !== ($test$plusargs("id") ? 32'h524d_0012 : 32'h0)) fail($sformatf("read %h in the first cycle after hresetn", ahb_hrdata));
+      if (ahb_hrdata !== ($test$plusargs("id") ? ID_VALUE : 32'h0)) fail($sformatf("read %h in the first cycle after hresetn", ahb_hrdata));
       repeat (40) @(posedge hclk);
       expect_reg(FRAME_CYCLES, 0, "FRAME_CYCLES after hresetn near the frame end");
       expect_reg(INT_STATUS, 0, "INT_STATUS after hresetn near the frame end");

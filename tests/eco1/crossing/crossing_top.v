@@ -1,4 +1,7 @@
 // Register bank and crossings with a core model
+`ifndef COUNT_BITS
+`define COUNT_BITS 24
+`endif
 module crossing_top (
   input         clk,
   input         rst_n,
@@ -28,7 +31,7 @@ module crossing_top (
   wire [6:0] reg_cols, shadow_cols;
   wire [7:0] reg_rows, reg_conf_threshold, reg_ghost_threshold, shadow_rows, shadow_conf_threshold, shadow_ghost_threshold;
   wire [1:0] reg_refs0, reg_refs1, shadow_refs0, shadow_refs1;
-  wire [23:0] cycle_hold;
+  wire [`COUNT_BITS-1:0] cycle_hold;
   reg busy;
   reg frame_done;
   reg [31:0] left;

@@ -6,7 +6,11 @@ module rmsc_cdc_tb (
   input logic hclk
 );
 
-  localparam int SATURATED = 24'hFFFFFF;
+`ifndef COUNT_BITS
+`define COUNT_BITS 24
+`endif
+  localparam int BITS = `COUNT_BITS;
+  localparam longint SATURATED = (64'd1 << BITS) - 1;
 
   logic rst_n = 1'b0;
   logic rst_core_n = 1'b0;
@@ -27,7 +31,7 @@ module rmsc_cdc_tb (
   wire [1:0]  shadow_refs1;
   wire [7:0]  shadow_conf_threshold;
   wire [7:0]  shadow_ghost_threshold;
-  wire [23:0] cycle_hold;
+  wire [BITS-1:0] cycle_hold;
 
   rmsc_cdc dut (
     .clk                    (clk),
@@ -113,11 +117,11 @@ module rmsc_cdc_tb (
   end
 
   // Check the count that hclk takes on each done event
-  int expected [0:15];
+  longint expected [0:31];
 
   always @(posedge hclk) begin
     if (done_event) begin
-      if (cycle_hold !== 24'(expected[frames_checked])) begin
+      if (cycle_hold !== BITS'(expected[frames_checked])) begin
         errors = errors + 1;
         $display("ERROR: frame %0d: cycle_hold %0d at done_event, expected %0d", frames_checked, cycle_hold,
                  expected[frames_checked]);
@@ -162,6 +166,26 @@ module rmsc_cdc_tb (
     wait (frames_done > ended);
   endtask
 
+  // Set the count mid-frame to stand for a frame too long to simulate
+  task automatic run_preloaded(input longint preload, input int after, input int cycles);
+    int ended;
+    longint total;
+    ended = frames_done;
+    length = cycles;
+    gap_at = -1;
+    total = preload - after + cycles;
+    expected[frames_done] = total > SATURATED ? SATURATED : total;
+    $display("frame %0d: %0d busy cycles, count set to 0x%0h after %0d of them (0x%0h in all)", frames_done, cycles,
+             preload, after, total);
+    write_start();
+    @(negedge clk);
+    while (!(busy && 64'(dut.cycle_count) == 64'(after))) begin
+      @(negedge clk);
+    end
+    dut.cycle_count = BITS'(preload);
+    wait (frames_done > ended);
+  endtask
+
   task automatic wait_checked();
     for (int i = 0; i < 40 && frames_checked < frames_done; i++) begin
       @(posedge hclk);
@@ -182,15 +206,15 @@ module rmsc_cdc_tb (
     rst_core_n = 1'b1;
     repeat (8) @(posedge hclk);
 
-    // Saturate, then count a short frame exactly
-    run_frame(SATURATED + 6, -1, 0);
+    // Saturate or carry into bit 24, then count a short frame exactly
+    run_frame(BITS > 24 ? (1 << 24) + 6 : 24'hFFFFFF + 6, -1, 0);
     run_frame(7, -1, 0);
     wait_checked();
 
-    // Run frames at the saturation bound
-    run_frame(SATURATED, -1, 0);
+    // Run frames of 0xFFFFFF and 0xFFFFFE cycles
+    run_frame(24'hFFFFFF, -1, 0);
     wait_checked();
-    run_frame(SATURATED - 1, -1, 0);
+    run_frame(24'hFFFFFE, -1, 0);
     wait_checked();
 
     // Count busy cycles only
@@ -232,7 +256,7 @@ module rmsc_cdc_tb (
     direct_done = 1'b1;
     @(negedge clk);
     direct_done = 1'b0;
-    if (cycle_hold !== 24'd30) begin
+    if (cycle_hold !== BITS'(30)) begin
       errors = errors + 1;
       $display("ERROR: cycle_hold %0d after 30 busy cycles from the core reset, expected 30", cycle_hold);
     end else begin
@@ -244,7 +268,29 @@ module rmsc_cdc_tb (
     run_frame(11, -1, 0);
     wait_checked();
 
-    if (errors == 0 && frames_checked == 8) begin
+    // Preload the count for frames too long to run in full
+    if (BITS > 24) begin
+      run_preloaded(SATURATED - 32, 9, 40);
+      wait_checked();
+      run_preloaded(SATURATED - 31, 9, 40);
+      wait_checked();
+      run_preloaded(SATURATED - 30, 9, 40);
+      wait_checked();
+      run_preloaded(SATURATED - 5, 12, 1000);
+      wait_checked();
+      run_preloaded(SATURATED, 3, 50);
+      wait_checked();
+      run_frame(7, -1, 0);
+      wait_checked();
+      run_preloaded((64'd1 << (BITS - 1)) - 8, 20, 40);
+      wait_checked();
+      run_preloaded(64'hA5A5_A5A5_A5A5_A5A5 & SATURATED, 5, 16);
+      wait_checked();
+      run_preloaded(64'h5A5A_5A5A_5A5A_5A5A & SATURATED, 5, 16);
+      wait_checked();
+    end
+
+    if (errors == 0 && frames_checked == (BITS > 24 ? 17 : 8)) begin
       $display("UNIT PASS: %0d frames", frames_checked);
     end else begin
       $display("UNIT FAIL: %0d errors, %0d frames checked", errors, frames_checked);
