@@ -43,7 +43,7 @@ FORCE:
 
 .PHONY: FORCE function startup-cost grade-derates grade-derates-selftest fourstate fourstate-selftest own-checks equivalence-placed floorplan place check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest image early ci \
 	north-pins cts route finish gds views check-trunk check-trunk-selftest check-utilization check-scan \
-	check-scan-selftest signoff signoff-slack slvt-routed slvt-routed-selftest drop-map drop-map-selftest eco-ci cell-origins
+	check-scan-selftest signoff signoff-slack slvt-routed slvt-routed-selftest drop-map drop-map-selftest cell-origins
 
 # Rewrite a stage's stamp only when the hash of its inputs or of the tool's command changes,
 # so that a new date alone redoes nothing.
@@ -148,12 +148,7 @@ equivalence-placed: $(PNR_DIR)/placed.v
 	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/placed.v
 
 ci: function startup-cost fourstate grade-derates grade-derates-selftest synth place check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest \
-	equivalence-placed early eco-ci
-
-# lock, design and bench of release 1.1 on its patched copy, with its unit and crossing checks
-eco-ci: eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/rmsc_eco1-ci -j $(SIGNOFF_JOBS)
-	$(MAKE) eco-unit eco-unit-selftest eco-crossing eco-crossing-selftest
+	equivalence-placed early eco1-ci eco2-ci
 
 # clock tree, timing and hold repair
 cts: $(PNR_DIR)/cts.odb
@@ -327,12 +322,13 @@ own-checks: check-floorplan check-trunk check-trunk-selftest check-utilization c
 	drop-map drop-map-selftest cell-origins
 	$(MAKE) startup-cost STARTUP_REPORT=$(SIGNOFF_OUT)/report.json
 
-# release 1.0 and its ECO, release 1.1, each with the sign-off command and the own checks
+# release 1.0 and its ECOs, releases 1.1 and 1.2, each with the sign-off command and the own checks
 signoff:
 	status=0; \
 	$(MAKE) start-def || status=1; \
 	$(MAKE) signoff-rmsc || status=1; \
 	$(MAKE) signoff-eco1 || status=1; \
+	$(MAKE) signoff-eco2 || status=1; \
 	exit $$status
 
 signoff-slack: $(PNR_DIR)/final.def $(SYNTH_NETLIST)

@@ -1,168 +1,214 @@
-# Release 1.1: functional ECO on the routed database of release 1.0
+# Functional ECOs on a released routed database
+#
+# Each release names its start layout, its patch sets and its new cells' prefix, and
+# eco_rules makes the same targets for each under its own name (eco1-src, signoff-eco2 and so on).
 
-ECO_DIR := build/eco1
-ECO_SRC := $(ECO_DIR)/src
-ECO_PNR := $(ECO_DIR)/pnr
-ECO_FINAL := $(ECO_DIR)/final
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_NETLIST := $(ECO_SYNTH_DIR)/rmsc.v
-ECO_PLAN := $(ECO_DIR)/plan.tcl
-ECO_CONFIG := signoff/rmsc_eco1.toml
-ECO_SIGNOFF_OUT := build/signoff/rmsc_eco1
-ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/fourstate.patch eco/design.patch
-ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
-ECO_TB := $(ECO_SRC)/tb
-ECO_UNIT_DIR := $(ECO_DIR)/unit
+# release 1.1, on the routed database of release 1.0
+eco1_RELEASE := 1.1
+eco1_START_PNR := $(PNR_DIR)
+eco1_START_FINAL := $(FINAL_DIR)
+eco1_START_SYNTH := $(SYNTH_NETLIST)
+eco1_START_PREFIX :=
+eco1_PATCHES := eco/rtl.patch eco/tb.patch eco/fourstate.patch eco/design.patch
+eco1_SETTINGS := flow/eco_settings.tcl
+eco1_BITS := 24
+eco1_MUTANTS := tests/eco1/mutants.txt
+eco1_DEF_COMMIT := 5ba6bd6
 
-RUN_ECO = RESULTS=$(ECO_PNR) START_DB=$(PNR_DIR)/final.odb ECO_PLAN=$(ECO_PLAN) \
-	START_CHAINS=$(PNR_DIR)/reports/scan_chains.txt NETLIST=$(ECO_NETLIST) SDC_FILE=$(SDC_FILE) \
-	SHIFT_SDC=$(SHIFT_SDC) RMSC_GRADE=$(abspath $(GRADE_FILE)) FLOW_HOOKS=$(PNR_HOOKS) \
-	THREADS=$(PNR_LATE_THREADS) FINAL_DIR=$(ECO_FINAL) $(PNR_LATE)
+# release 1.2, on the routed database of release 1.1
+eco2_RELEASE := 1.2
+eco2_START_PNR := build/eco1/pnr
+eco2_START_FINAL := build/eco1/final
+eco2_START_SYNTH := build/eco1/synth/rmsc.v
+eco2_START_PREFIX := eco1_
+eco2_PATCHES := $(eco1_PATCHES) $(addprefix eco/release-1.2/,rtl.patch tb.patch fourstate.patch design.patch)
+eco2_SETTINGS := flow/eco2_settings.tcl
+eco2_BITS := 32
+eco2_MUTANTS := tests/eco2/mutants.txt
 
-.PHONY: eco-src eco-synth eco-plan eco-place eco-route eco-finish eco-gds eco eco-function eco-checks \
-	eco-equivalence eco-unit eco-unit-selftest eco-crossing eco-crossing-selftest eco-mutants \
-	signoff-rmsc signoff-eco1 start-def eco-ir-centre eco-image
+ECO_RELEASES := eco1 eco2
+
+define eco_rules
+$(1)_DIR := build/$(1)
+$(1)_SRC := build/$(1)/src
+$(1)_PNR := build/$(1)/pnr
+$(1)_FINAL := build/$(1)/final
+$(1)_SYNTH_DIR := build/$(1)/synth
+$(1)_NETLIST := build/$(1)/synth/rmsc.v
+$(1)_PLAN := build/$(1)/plan.tcl
+$(1)_CONFIG := signoff/rmsc_$(1).toml
+$(1)_SIGNOFF_OUT := build/signoff/rmsc_$(1)
+$(1)_RTL_FILES := $$(patsubst rtl/%,build/$(1)/src/rtl/%,$$(RTL_FILES))
+$(1)_START_CHAINS := $$($(1)_START_PNR)/reports/scan_chains.txt
+
+$(1)_RUN = RESULTS=$$($(1)_PNR) START_DB=$$($(1)_START_PNR)/final.odb ECO_PLAN=$$($(1)_PLAN) \
+	START_CHAINS=$$($(1)_START_CHAINS) ECO_SETTINGS=$$($(1)_SETTINGS) NETLIST=$$($(1)_NETLIST) \
+	SDC_FILE=$$(SDC_FILE) SHIFT_SDC=$$(SHIFT_SDC) RMSC_GRADE=$$(abspath $$(GRADE_FILE)) FLOW_HOOKS=$$(PNR_HOOKS) \
+	THREADS=$$(PNR_LATE_THREADS) FINAL_DIR=$$($(1)_FINAL) $$(PNR_LATE)
+
+.PHONY: $(1)-src $(1)-synth $(1)-plan $(1)-place $(1)-route $(1)-finish $(1)-gds $(1) $(1)-function $(1)-checks \
+	$(1)-equivalence $(1)-unit $(1)-unit-selftest $(1)-crossing $(1)-crossing-selftest $(1)-mutants \
+	signoff-$(1) $(1)-ir-centre $(1)-image $(1)-ci
 
 # patched copy of the RTL, the testbench and the design file
-eco-src: $(ECO_SRC)/design.json
+$(1)-src: build/$(1)/src/design.json
 
-$(ECO_SRC)/design.json: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv) tests/fourstate/rmsc_fourstate_tb.sv design.json
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests/fourstate
-	cp -r rtl tb design.json $(ECO_SRC)/
-	cp tests/fourstate/rmsc_fourstate_tb.sv $(ECO_SRC)/tests/fourstate/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	@echo "eco: patched copy in $(ECO_SRC)"
+build/$(1)/src/design.json: $$($(1)_PATCHES) $$(RTL_FILES) $$(wildcard tb/*.sv) tests/fourstate/rmsc_fourstate_tb.sv design.json
+	rm -rf build/$(1)/src
+	mkdir -p build/$(1)/src/tests/fourstate
+	cp -r rtl tb design.json build/$(1)/src/
+	cp tests/fourstate/rmsc_fourstate_tb.sv build/$(1)/src/tests/fourstate/
+	for patch in $$($(1)_PATCHES); do patch -s -p1 -d build/$(1)/src < $$$$patch || exit 1; done
+	@echo "$(1): patched copy in build/$(1)/src"
 
 # synthesis of the patched RTL, redone only when its content changes
-eco-synth: $(ECO_SRC)/design.json
-	$(MAKE) synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+$(1)-synth: build/$(1)/src/design.json
+	$$(MAKE) synth SYNTH_DIR=$$($(1)_SYNTH_DIR) RTL_FILES="$$($(1)_RTL_FILES)"
 
 # cones of the changed registers, from both netlists and the start layout's
-$(ECO_DIR)/plan.inputs: eco-synth $(SYNTH_NETLIST) $(FINAL_DIR)/rmsc.v scripts/eco_plan.py FORCE
-	$(call hash_inputs,$(SYNTH_NETLIST) $(ECO_NETLIST) $(FINAL_DIR)/rmsc.v scripts/eco_plan.py,python3)
+build/$(1)/plan.inputs: $(1)-synth $$($(1)_START_SYNTH) $$($(1)_START_FINAL)/rmsc.v scripts/eco_plan.py FORCE
+	$$(call hash_inputs,$$($(1)_START_SYNTH) $$($(1)_NETLIST) $$($(1)_START_FINAL)/rmsc.v scripts/eco_plan.py,python3 $(1)_ $$($(1)_START_PREFIX))
 
-$(ECO_PLAN): $(ECO_DIR)/plan.inputs
-	python3 scripts/eco_plan.py $(SYNTH_NETLIST) $(ECO_NETLIST) --layout $(FINAL_DIR)/rmsc.v \
-		$(addprefix --lib ,$(SYNTH_LIBS)) --plan $@ > $(ECO_DIR)/plan.log 2>&1 || { cat $(ECO_DIR)/plan.log; rm -f $@; exit 1; }
-	@grep -v "^eco_plan: changed u_regs.ahb_hrdata" $(ECO_DIR)/plan.log
+$$($(1)_PLAN): build/$(1)/plan.inputs
+	python3 scripts/eco_plan.py $$($(1)_START_SYNTH) $$($(1)_NETLIST) --layout $$($(1)_START_FINAL)/rmsc.v \
+		$$(addprefix --lib ,$$(SYNTH_LIBS)) --prefix $(1)_ $$(if $$($(1)_START_PREFIX),--start-prefix $$($(1)_START_PREFIX)) \
+		--plan $$@ > build/$(1)/plan.log 2>&1 || { cat build/$(1)/plan.log; rm -f $$@; exit 1; }
+	@grep -v "^eco_plan: changed u_regs.ahb_hrdata" build/$(1)/plan.log
 
-eco-plan: $(ECO_PLAN)
+$(1)-plan: $$($(1)_PLAN)
 
-# The ECO starts from the routed database of release 1.0, whose DEF stands for its content.
-ECO_INPUTS := $(PNR_DIR)/final.def $(PNR_DIR)/reports/scan_chains.txt $(ECO_PLAN) $(FLOW_COMMON) $(SHIFT_SDC) \
-	flow/corners.tcl flow/eco.tcl flow/eco_settings.tcl
+# The ECO starts from the routed database of the release before, whose DEF stands for its content.
+$(1)_INPUTS := $$($(1)_START_PNR)/final.def $$($(1)_START_CHAINS) $$($(1)_PLAN) $$(FLOW_COMMON) $$(SHIFT_SDC) \
+	flow/corners.tcl flow/eco.tcl $$($(1)_SETTINGS) $$(if $$(filter-out flow/eco_settings.tcl,$$($(1)_SETTINGS)),flow/eco_settings.tcl)
 
-$(ECO_PNR)/eco.inputs: $(ECO_INPUTS) FORCE
-	$(call hash_inputs,$(ECO_INPUTS),$(PNR_LATE))
+build/$(1)/pnr/eco.inputs: $$($(1)_INPUTS) FORCE
+	$$(call hash_inputs,$$($(1)_INPUTS),$$(PNR_LATE))
 
-$(ECO_PNR)/eco_placed.odb: $(ECO_PNR)/eco.inputs $(PNR_DIR)/final.odb
-	@mkdir -p $(ECO_PNR)/reports
-	@echo "eco: $(PNR_DIR)/final.odb into $(ECO_PNR), log $(ECO_PNR)/eco.log"
-	@$(RUN_ECO) flow/eco.tcl > $(ECO_PNR)/eco.log 2>&1 || { tail -20 $(ECO_PNR)/eco.log; exit 1; }
-	@grep -h "^eco:\|^eco_edit:\|^eco_repaired:" $(ECO_PNR)/eco.log
+build/$(1)/pnr/eco_placed.odb: build/$(1)/pnr/eco.inputs $$($(1)_START_PNR)/final.odb
+	@mkdir -p build/$(1)/pnr/reports
+	@echo "$(1): $$($(1)_START_PNR)/final.odb into build/$(1)/pnr, log build/$(1)/pnr/eco.log"
+	@$$($(1)_RUN) flow/eco.tcl > build/$(1)/pnr/eco.log 2>&1 || { tail -20 build/$(1)/pnr/eco.log; exit 1; }
+	@grep -h "^eco:\|^eco_edit:\|^eco_repaired:" build/$(1)/pnr/eco.log
 
-eco-place: $(ECO_PNR)/eco_placed.odb
+$(1)-place: build/$(1)/pnr/eco_placed.odb
 
-$(ECO_PNR)/routed.odb: $(ECO_PNR)/eco_placed.odb flow/eco_route.tcl
-	@echo "eco route: $(ECO_PNR)/eco_placed.odb, log $(ECO_PNR)/eco_route.log"
-	@$(RUN_ECO) flow/eco_route.tcl > $(ECO_PNR)/eco_route.log 2>&1 || { tail -20 $(ECO_PNR)/eco_route.log; exit 1; }
-	@grep -h "^route:\|^check:" $(ECO_PNR)/eco_route.log
+build/$(1)/pnr/routed.odb: build/$(1)/pnr/eco_placed.odb flow/eco_route.tcl
+	@echo "$(1) route: build/$(1)/pnr/eco_placed.odb, log build/$(1)/pnr/eco_route.log"
+	@$$($(1)_RUN) flow/eco_route.tcl > build/$(1)/pnr/eco_route.log 2>&1 || { tail -20 build/$(1)/pnr/eco_route.log; exit 1; }
+	@grep -h "^route:\|^check:" build/$(1)/pnr/eco_route.log
 
-$(ECO_PNR)/routed.def: $(ECO_PNR)/routed.odb
-	@test -f $@
+build/$(1)/pnr/routed.def: build/$(1)/pnr/routed.odb
+	@test -f $$@
 
-eco-route: $(ECO_PNR)/routed.odb
+$(1)-route: build/$(1)/pnr/routed.odb
 
-# fill, checks, extraction and hand-off files with the stage of release 1.0
-$(ECO_PNR)/final.odb: $(ECO_PNR)/routed.odb flow/finish.tcl
-	@echo "eco finish: $(ECO_PNR)/routed.odb into $(ECO_FINAL), log $(ECO_PNR)/finish.log"
-	@$(RUN_ECO) flow/finish.tcl > $(ECO_PNR)/finish.log 2>&1 || { tail -20 $(ECO_PNR)/finish.log; exit 1; }
-	@grep -h "^finish:\|^final:\|^check:" $(ECO_PNR)/finish.log
+# fill, checks, extraction and hand-off files with the finish stage of release 1.0
+build/$(1)/pnr/final.odb: build/$(1)/pnr/routed.odb flow/finish.tcl
+	@echo "$(1) finish: build/$(1)/pnr/routed.odb into build/$(1)/final, log build/$(1)/pnr/finish.log"
+	@$$($(1)_RUN) flow/finish.tcl > build/$(1)/pnr/finish.log 2>&1 || { tail -20 build/$(1)/pnr/finish.log; exit 1; }
+	@grep -h "^finish:\|^final:\|^check:" build/$(1)/pnr/finish.log
 
-$(ECO_PNR)/final.def $(ECO_FINAL)/rmsc.v $(ECO_FINAL)/rmsc.spef $(ECO_FINAL)/rmsc.sdc: $(ECO_PNR)/final.odb
-	@test -f $@
+build/$(1)/pnr/final.def build/$(1)/final/rmsc.v build/$(1)/final/rmsc.spef build/$(1)/final/rmsc.sdc: build/$(1)/pnr/final.odb
+	@test -f $$@
 
-eco-finish: $(ECO_PNR)/final.odb
+$(1)-finish: build/$(1)/pnr/final.odb
 
-$(ECO_PNR)/final.gds: $(ECO_PNR)/final.def flow/gds.py
-	@echo "gds: $(ECO_PNR)/final.def, log $(ECO_PNR)/gds.log"
-	@klayout -zz -r flow/gds.py -rd def_file=$(ECO_PNR)/final.def -rd out=$@ -rd tech=$(KIT_DIR)/KLayout/asap7.lyt \
-		-rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
-		> $(ECO_PNR)/gds.log 2>&1 || { tail -20 $(ECO_PNR)/gds.log; rm -f $@; exit 1; }
-	@grep -h "^gds:" $(ECO_PNR)/gds.log
+build/$(1)/pnr/final.gds: build/$(1)/pnr/final.def flow/gds.py
+	@echo "gds: build/$(1)/pnr/final.def, log build/$(1)/pnr/gds.log"
+	@klayout -zz -r flow/gds.py -rd def_file=build/$(1)/pnr/final.def -rd out=$$@ -rd tech=$$(KIT_DIR)/KLayout/asap7.lyt \
+		-rd lefs="$$(GDS_LEFS)" -rd cells="$$(GDS_CELLS)" -rd allow_empty='$$(GDS_ALLOW_EMPTY)' \
+		> build/$(1)/pnr/gds.log 2>&1 || { tail -20 build/$(1)/pnr/gds.log; rm -f $$@; exit 1; }
+	@grep -h "^gds:" build/$(1)/pnr/gds.log
 
-eco-gds: $(ECO_PNR)/final.gds
+$(1)-gds: build/$(1)/pnr/final.gds
 
-eco: $(ECO_PNR)/final.gds
+$(1): build/$(1)/pnr/final.gds
 
 # lock, design, bench, mutants and coverage of the patched copy
-eco-function: eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/rmsc_eco1-function -j $(SIGNOFF_JOBS)
+$(1)-function: $(1)-src
+	signoff run $$($(1)_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/rmsc_$(1)-function -j $$(SIGNOFF_JOBS)
 
-# The ECO's final netlist against the patched RTL. The netlist is taken as it stands, because with
+# lock, design and bench of the patched copy, with the unit and crossing checks
+$(1)-ci: $(1)-src
+	signoff run $$($(1)_CONFIG) --only lock,design,bench --out build/signoff/rmsc_$(1)-ci -j $$(SIGNOFF_JOBS)
+	$$(MAKE) $(1)-unit $(1)-unit-selftest $(1)-crossing $(1)-crossing-selftest
+
+# The final netlist against the patched RTL. The netlist is taken as it stands, because with
 # another SYNTH_DIR the layout rules would see the patched synthesis as the netlist of release 1.0.
-eco-equivalence: $(ECO_FINAL)/rmsc.v eco-synth
-	$(MAKE) equivalence EQ_NETLIST=$(ECO_FINAL)/rmsc.v SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
-		-o $(ECO_FINAL)/rmsc.v
+$(1)-equivalence: build/$(1)/final/rmsc.v $(1)-synth
+	$$(MAKE) equivalence EQ_NETLIST=build/$(1)/final/rmsc.v SYNTH_DIR=$$($(1)_SYNTH_DIR) RTL_FILES="$$($(1)_RTL_FILES)" \
+		EQ_DIR=$$(EQ_DIR_$(1)) -o build/$(1)/final/rmsc.v
 
 # unit checks of the frame count and of the crossing, with self-tests
-eco-unit: eco-src
-	bash tests/eco1/run_unit.sh --rtl $(ECO_SRC)/rtl --work $(ECO_UNIT_DIR)/count
+$(1)-unit: $(1)-src
+	bash tests/eco1/run_unit.sh --bits $$($(1)_BITS) --rtl build/$(1)/src/rtl --work build/$(1)/unit/count
 
-eco-unit-selftest: eco-src
-	bash tests/eco1/run_unit.sh --rtl $(ECO_SRC)/rtl --work $(ECO_UNIT_DIR)/count-selftest --selftest
+$(1)-unit-selftest: $(1)-src
+	bash tests/eco1/run_unit.sh --bits $$($(1)_BITS) --rtl build/$(1)/src/rtl --work build/$(1)/unit/count-selftest --selftest
 
-eco-crossing: eco-src
-	bash tests/eco1/run_crossing.sh --rtl $(ECO_SRC)/rtl --work $(ECO_UNIT_DIR)/crossing
+$(1)-crossing: $(1)-src
+	bash tests/eco1/run_crossing.sh --bits $$($(1)_BITS) --rtl build/$(1)/src/rtl --work build/$(1)/unit/crossing
 
-eco-crossing-selftest: eco-src
-	bash tests/eco1/run_crossing.sh --rtl $(ECO_SRC)/rtl --work $(ECO_UNIT_DIR)/crossing-selftest --selftest
+$(1)-crossing-selftest: $(1)-src
+	bash tests/eco1/run_crossing.sh --bits $$($(1)_BITS) --rtl build/$(1)/src/rtl --work build/$(1)/unit/crossing-selftest --selftest
 
 # mutants of the new and changed RTL lines
-eco-mutants: eco-src
-	python3 scripts/eco_mutants.py --rtl $(ECO_SRC)/rtl --tb $(ECO_TB) \
-		--list tests/eco1/mutants.txt --work $(ECO_DIR)/mutants --jobs 8
+$(1)-mutants: $(1)-src
+	python3 scripts/eco_mutants.py --bits $$($(1)_BITS) --rtl build/$(1)/src/rtl --tb build/$(1)/src/tb \
+		--list $$($(1)_MUTANTS) --work build/$(1)/mutants --jobs 8
 
-# the project's own checks of the ECO's layout
-eco-checks: $(ECO_PNR)/final.def $(ECO_PNR)/routed.def $(ECO_FINAL)/rmsc.v eco-src
+# the project's own checks of the layout
+$(1)-checks: build/$(1)/pnr/final.def build/$(1)/pnr/routed.def build/$(1)/final/rmsc.v $(1)-src
 	status=0; \
-	python3 scripts/check_floorplan.py --def $(ECO_PNR)/final.def --settings flow/settings.tcl \
-		--pins flow/north_pins.txt --chains $(ECO_PNR)/reports/scan_chains.txt || status=1; \
-	python3 scripts/trunk_layers.py $(ECO_PNR)/routed.def || status=1; \
-	python3 scripts/utilization.py $(ECO_PNR)/final.def || status=1; \
-	python3 scripts/scan_shift.py $(ECO_FINAL)/rmsc.v --chains $(ECO_PNR)/reports/scan_chains.txt \
-		--work $(ECO_PNR)/scan --simulator "$(SCAN_SIM)" || status=1; \
-	FOURSTATE_DIR=$(ECO_DIR)/fourstate FOURSTATE_RTL=$(ECO_SRC)/rtl FOURSTATE_TB=$(ECO_TB) \
-		FOURSTATE_BENCH=$(ECO_SRC)/tests/fourstate/rmsc_fourstate_tb.sv bash scripts/fourstate.sh || status=1; \
-	tclsh scripts/vt_share.tcl $(ECO_FINAL)/rmsc.v $(SLVT_MAX_PERCENT) || status=1; \
-	tclsh scripts/grade_derates.tcl $(GRADE_FILE) || status=1; \
-	python3 scripts/drop_map.py $(ECO_SIGNOFF_OUT)/ir --def $(ECO_PNR)/final.def \
-		--out $(ECO_SIGNOFF_OUT)/drop_map.png || status=1; \
-	python3 scripts/startup_cost.py $(ECO_SIGNOFF_OUT)/report.json || status=1; \
+	python3 scripts/check_floorplan.py --def build/$(1)/pnr/final.def --settings flow/settings.tcl \
+		--pins flow/north_pins.txt --chains build/$(1)/pnr/reports/scan_chains.txt || status=1; \
+	python3 scripts/trunk_layers.py build/$(1)/pnr/routed.def || status=1; \
+	python3 scripts/utilization.py build/$(1)/pnr/final.def || status=1; \
+	python3 scripts/scan_shift.py build/$(1)/final/rmsc.v --chains build/$(1)/pnr/reports/scan_chains.txt \
+		--work build/$(1)/pnr/scan --simulator "$$(SCAN_SIM)" || status=1; \
+	FOURSTATE_DIR=build/$(1)/fourstate FOURSTATE_RTL=build/$(1)/src/rtl FOURSTATE_TB=build/$(1)/src/tb \
+		FOURSTATE_BENCH=build/$(1)/src/tests/fourstate/rmsc_fourstate_tb.sv bash scripts/fourstate.sh || status=1; \
+	tclsh scripts/vt_share.tcl build/$(1)/final/rmsc.v $$(SLVT_MAX_PERCENT) || status=1; \
+	tclsh scripts/grade_derates.tcl $$(GRADE_FILE) || status=1; \
+	python3 scripts/drop_map.py $$($(1)_SIGNOFF_OUT)/ir --def build/$(1)/pnr/final.def \
+		--out $$($(1)_SIGNOFF_OUT)/drop_map.png || status=1; \
+	python3 scripts/startup_cost.py $$($(1)_SIGNOFF_OUT)/report.json || status=1; \
+	exit $$$$status
+
+# the sign-off command, then the own checks and the ECO's checks
+signoff-$(1): build/$(1)/pnr/final.gds build/$(1)/pnr/final.def $(1)-synth $(1)-src
+	signoff run $$($(1)_CONFIG) --out $$($(1)_SIGNOFF_OUT); status=$$$$?; \
+	$$(MAKE) -k $(1)-checks $(1)-equivalence $(1)-unit $(1)-unit-selftest $(1)-crossing $(1)-crossing-selftest \
+		$(1)-mutants || status=1; exit $$$$status
+
+# IR drop fed at each pad's centre, beside the pad footprint of the sign-off
+$(1)-ir-centre: build/$(1)/pnr/final.def $(1)-src $(1)-synth
+	signoff run signoff/rmsc_$(1)_centre.toml --only power,ir --out build/signoff/rmsc_$(1)-centre
+
+# layout picture of the routed DEF
+$(1)-image: build/$(1)/pnr/final.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=build/$(1)/pnr/final.def LAYOUT_IMAGE=build/$(1)/pnr/layout_full.png \
+		openroad -no_splash -exit scripts/layout_image.tcl > build/$(1)/pnr/image.log 2>&1 \
+		|| { tail -20 build/$(1)/pnr/image.log; exit 1; }
+	python3 scripts/shrink_png.py build/$(1)/pnr/layout_full.png $$(IMAGE)
+endef
+
+# Release 1.1 keeps the equivalence folder that its release run used.
+EQ_DIR_eco1 := build/equivalence/rmsc
+EQ_DIR_eco2 := build/eco2/equivalence
+
+$(foreach release,$(ECO_RELEASES),$(eval $(call eco_rules,$(release))))
+
+.PHONY: start-def signoff-rmsc
+
+# the rebuilt routed DEFs of releases 1.0 and 1.1, which must match those of their release runs
+start-def: $(PNR_DIR)/final.def build/eco1/pnr/final.def
+	status=0; \
+	python3 scripts/start_def.py $(PNR_DIR)/final.def --record runs/rebuild_1.0.txt --commit 77825f1 || status=1; \
+	python3 scripts/start_def.py build/eco1/pnr/final.def --record runs/rebuild_1.1.txt --commit $(eco1_DEF_COMMIT) || status=1; \
 	exit $$status
 
-# the 1.0 routed DEF, which must match the one of release 1.0
-start-def: $(PNR_DIR)/final.def
-	python3 scripts/start_def.py $(PNR_DIR)/final.def --record runs/rebuild_1.0.txt
-
-# Both sign-offs, one after the other, because each needs up to 36 GB.
+# release 1.0 with the sign-off command and the own checks
 signoff-rmsc: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); status=$$?; \
 	$(MAKE) -k own-checks || status=1; exit $$status
-
-signoff-eco1: $(ECO_PNR)/final.gds $(ECO_PNR)/final.def eco-synth eco-src
-	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT); status=$$?; \
-	$(MAKE) -k eco-checks eco-equivalence eco-unit eco-unit-selftest eco-crossing eco-crossing-selftest \
-		eco-mutants || status=1; exit $$status
-
-# IR drop of the ECO's layout fed at each pad's centre, beside the pad footprint of the sign-off
-eco-ir-centre: $(ECO_PNR)/final.def eco-src eco-synth
-	signoff run signoff/rmsc_eco1_centre.toml --only power,ir --out build/signoff/rmsc_eco1-centre
-
-# layout picture of the ECO's routed DEF
-eco-image: $(ECO_PNR)/final.def
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_PNR)/final.def LAYOUT_IMAGE=$(ECO_PNR)/layout_full.png \
-		openroad -no_splash -exit scripts/layout_image.tcl > $(ECO_PNR)/image.log 2>&1 \
-		|| { tail -20 $(ECO_PNR)/image.log; exit 1; }
-	python3 scripts/shrink_png.py $(ECO_PNR)/layout_full.png $(IMAGE)

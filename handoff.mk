@@ -2,10 +2,11 @@
 
 HANDOFF_DIR ?= build/handoff
 
-# The hand-off is release 1.1, the ECO's layout. Release 1.0's stays buildable with make handoff-1.0.
-HANDOFF_PNR ?= build/eco1/pnr
-HANDOFF_FINAL ?= build/eco1/final
-HANDOFF_SIGNOFF ?= build/signoff/rmsc_eco1
+# The hand-off is release 1.2, the second ECO's layout. Those of releases 1.0 and 1.1 stay buildable
+# with make handoff-1.0 and make handoff-1.1.
+HANDOFF_PNR ?= build/eco2/pnr
+HANDOFF_FINAL ?= build/eco2/final
+HANDOFF_SIGNOFF ?= build/signoff/rmsc_eco2
 HANDOFF_THREADS ?= 4
 VIEW_TOLERANCE_PS ?= 4
 
@@ -40,13 +41,17 @@ HANDOFF_KEPT := $(foreach session,$(HANDOFF_SESSIONS),\
 		$(addprefix $(HANDOFF_DIR)/timing/$(session)/,clocks.tsv ports.tsv ports_without_crpr.tsv rmsc.sdc)) \
 	$(foreach corner,ss ff,$(HANDOFF_DIR)/view-check/func_$(corner).sdc $(HANDOFF_WORK)/view/$(corner)/ports.tsv)
 
-.PHONY: handoff handoff-1.0 handoff-selftest view-check view-check-selftest
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-selftest view-check view-check-selftest
 
 handoff: $(HANDOFF_DIR)/MANIFEST
 
 handoff-1.0:
 	$(MAKE) handoff HANDOFF_PNR=$(PNR_DIR) HANDOFF_FINAL=$(FINAL_DIR) HANDOFF_SIGNOFF=$(SIGNOFF_OUT) \
 		HANDOFF_DIR=build/handoff-1.0
+
+handoff-1.1:
+	$(MAKE) handoff HANDOFF_PNR=build/eco1/pnr HANDOFF_FINAL=build/eco1/final HANDOFF_SIGNOFF=build/signoff/rmsc_eco1 \
+		HANDOFF_DIR=build/handoff-1.1
 
 $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_KEPT)
 	cd $(HANDOFF_DIR) && find . -path ./work -prune -o -type f ! -name MANIFEST -print | sort | xargs sha256sum > MANIFEST

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/corners.tcl
-source $flow_dir/eco_settings.tcl
+source $::env(ECO_SETTINGS)
 read_db $::env(START_DB)
 set_wire_values
 set ::clock_tree_built 1

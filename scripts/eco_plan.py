@@ -15,6 +15,8 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bBhHdD][0-9a
 FUNCTIONS = {}
 PATTERN_BITS = 16384
 MASK = (1 << PATTERN_BITS) - 1
+SKEWS = 4
+SKEW_DRAWS = 5
 
 
 def python_function(text):
@@ -29,7 +31,7 @@ def python_function(text):
     return compile(text, "<function>", "eval")
 
 
-def leaf_pattern(key):
+def uniform_pattern(key):
     """Random pattern of a leaf, the same in both netlists."""
     words = []
     for index in range(PATTERN_BITS // 256):
@@ -37,6 +39,21 @@ def leaf_pattern(key):
     value = 0
     for word in words:
         value = (value << 256) | word
+    return value
+
+
+def leaf_pattern(key, skew=0):
+    """Pattern of a leaf, uniform in skew 0. In the other skews each leaf is drawn
+    uniform, mostly 1 or mostly 0, so that wide compares and carries also toggle."""
+    if skew == 0:
+        return uniform_pattern(key)
+    choice = hashlib.sha256(("skew%d:%s" % (skew, key)).encode()).digest()[0] % 3
+    if choice == 0:
+        return uniform_pattern("%d:%s" % (skew, key))
+    value = MASK if choice == 2 else 0
+    for index in range(SKEW_DRAWS):
+        draw = uniform_pattern("%d:%d:%s" % (skew, index, key))
+        value = value | draw if choice == 1 else value & draw
     return value
 
 
@@ -174,6 +191,7 @@ class Netlist:
         for port in self.inputs:
             self.driver[port] = ("", port)
         self.signatures = {}
+        self.skewed = {}
         self.values = {}
         self.compiled = {}
 
@@ -222,8 +240,11 @@ class Netlist:
             stack.pop()
         return self.signatures[net]
 
-    def value(self, net):
+    def value(self, net, skew=0):
         """Value of a net over the random patterns of its leaves."""
+        if skew not in self.skewed:
+            self.skewed[skew] = {}
+        self.values = self.skewed[skew]
         if net in self.values:
             return self.values[net]
         stack = [net]
@@ -239,11 +260,11 @@ class Netlist:
                 continue
             instance, pin = self.driver[current]
             if instance == "":
-                self.values[current] = leaf_pattern("port:" + current)
+                self.values[current] = leaf_pattern("port:" + current, skew)
                 stack.pop()
                 continue
             if self.is_register(instance):
-                self.values[current] = leaf_pattern("reg:%s:%s" % (instance, pin))
+                self.values[current] = leaf_pattern("reg:%s:%s" % (instance, pin), skew)
                 stack.pop()
                 continue
             master, connections = self.instances[instance]
@@ -261,9 +282,29 @@ class Netlist:
             stack.pop()
         return self.values[net]
 
-    def register_values(self, name):
+    def register_values(self, name, skew=0):
         master, connections = self.instances[name]
-        return [(pin, self.value(connections[pin])) for pin in self.input_pins(name) if pin not in CLOCK_PINS]
+        return [(pin, self.value(connections[pin], skew)) for pin in self.input_pins(name) if pin not in CLOCK_PINS]
+
+    def reads(self, name, registers):
+        """Whether the next state of a register reads one of the given registers."""
+        master, connections = self.instances[name]
+        stack = [connections[pin] for pin in self.input_pins(name) if pin not in CLOCK_PINS]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen or net not in self.driver:
+                continue
+            seen.add(net)
+            instance, pin = self.driver[net]
+            if instance == "":
+                continue
+            if self.is_register(instance):
+                if instance in registers:
+                    return True
+                continue
+            stack.extend(self.instances[instance][1][p] for p in self.input_pins(instance))
+        return False
 
     def register_signature(self, name):
         master, connections = self.instances[name]
@@ -283,6 +324,7 @@ def main():
     parser.add_argument("--layout", required=True, help="netlist of the start layout")
     parser.add_argument("--lib", action="append", required=True, help="Liberty files")
     parser.add_argument("--prefix", default="eco1_", help="prefix of new cell and net names")
+    parser.add_argument("--start-prefix", default="", help="prefix of the cells that an earlier ECO added to the layout")
     parser.add_argument("--plan", required=True, help="Tcl plan to write")
     args = parser.parse_args()
 
@@ -305,8 +347,14 @@ def main():
         print("FAIL: registers removed by the change: %s" % " ".join(removed[:10]))
         return 1
     added = sorted(new_registers - old_registers)
-    changed = sorted(name for name in new_registers & old_registers
-                     if old.register_values(name) != new.register_values(name))
+    # A register has changed where its next state differs on any pattern, or reads a new register.
+    # Uniform patterns alone miss a difference behind a wide compare, such as a count's saturation.
+    added_set = set(added)
+    changed = []
+    for name in sorted(new_registers & old_registers):
+        if any(old.register_values(name, skew) != new.register_values(name, skew) for skew in range(SKEWS + 1)) \
+                or new.reads(name, added_set):
+            changed.append(name)
     for name in added + changed:
         if name not in added and name not in layout.instances:
             print("FAIL: changed register %s is not in the layout" % name)
@@ -320,15 +368,22 @@ def main():
     # Old nets by the hash of their logic, to be reused where the layout's net of the same driver
     # still carries the same function. Repair can flip the polarity of a net behind a kept
     # instance name, so the name alone proves nothing.
+    # A cell that an earlier ECO copied in carries that ECO's prefix in the layout.
+    def layout_names(instance):
+        names = [args.start_prefix + instance] if args.start_prefix else []
+        return [name for name in names + [instance] if name in layout.instances]
+
     reusable = {}
     for net, (instance, pin) in old.driver.items():
-        if instance != "" and not old.is_register(instance) and instance in layout.instances:
-            reusable.setdefault(old.signature(net), []).append((instance, pin, net))
+        if instance != "" and not old.is_register(instance):
+            for name in layout_names(instance):
+                reusable.setdefault(old.signature(net), []).append((name, pin, net))
 
     def reuse(signature):
         for instance, pin, net in reusable.get(signature, []):
             layout_net = layout.instances[instance][1].get(pin)
-            if layout_net is not None and layout.value(layout_net) == old.value(net):
+            if layout_net is not None and all(layout.value(layout_net, skew) == old.value(net, skew)
+                                              for skew in range(SKEWS + 1)):
                 return instance, pin
         return None
 

@@ -1,4 +1,4 @@
-# Sign-off settings that release 1.0 and its ECO share
+# Sign-off settings that release 1.0 and its ECOs share
 
 # Modes
 [[mode]]
