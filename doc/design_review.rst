@@ -212,10 +212,13 @@ E1 to E8 follow. The checks named here are in ``tests/bench.rst``.
        frame with more than about 0.1% stalls reads 0xFFFFFF, so software
        cannot tell a frame within its budget from one that overran it.
      - serious
-     - None in release 1.1, which implements the 24 bits as requested. A
-       25-bit field or a count in units of two cycles would cover the budget,
-       and either needs the customer's decision. Listed as open.
-     - Unit check: frames of 0xFFFFFE, 0xFFFFFF and 2^24 + 6 cycles.
+     - Release 1.1 implements the 24 bits as requested. Closed in release
+       1.2, which widens FRAME_CYCLES to 32 bits, saturating at 4,294,967,295
+       cycles (3.9 s).
+     - Unit check at 32 bits: a frame of 2^24 + 6 cycles reads exactly (the
+       same check fails on the 1.1 copy), and preloaded frames of 0xFFFFFFFE,
+       0xFFFFFFFF and more cycles saturate. Release 1.1 keeps its unit
+       check at 24 bits.
    * - E3
      - The outcome of ``rst_n`` near a frame's end had no stated window.
      - minor
@@ -266,3 +269,89 @@ E1 to E8 follow. The checks named here are in ``tests/bench.rst``.
      - note
      - Kept, as a correction of the document alone.
      - The document build reads the table without a warning.
+
+Release 1.2
+-----------
+
+Release 1.2 widens FRAME_CYCLES to 32 bits and sets REVISION to 2, which
+closes E2. Before the patch was made, the change was reviewed by a review that
+had no part in it. It read the 1.1 RTL, its checks, the specification and E1
+to E8, and ran the 1.1 counter widened to 32 bits in a unit testbench that
+preloads the count, beside faulty variants of it. It found no fault in the
+planned change. Its findings F1 to F8 follow. The checks named here are in
+``tests/bench.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A counter split for timing, with the carry into bit 24 registered a
+       cycle late, reads 0 for a frame of exactly 2^24 cycles. A frame of
+       2^24 + 6 cycles still reads right, so that frame alone misses it.
+     - risk
+     - The whole 32-bit increment stays in one cycle.
+     - Unit check: frames of 2^24 - 1, 2^24, 2^24 + 1 and 2^24 + 6 cycles.
+   * - F2
+     - No bench can run a frame to 2^32 cycles, so the new saturation is
+       untested, and the unit bench kept its counts in 32-bit signed
+       integers with the 24-bit limit built in.
+     - risk
+     - The unit bench preloads ``cycle_count`` and counts in 64 bits.
+     - Unit check: preloaded frames of 2^32 - 2, 2^32 - 1, 2^32 and
+       2^32 + 14 cycles, a count that must stay at 0xFFFFFFFF while busy,
+       and a saturated frame with a START pending at its end.
+   * - F3
+     - A 24-bit declaration left on the path (five in the RTL) builds with a
+       width warning only, and bits 31..24 then read 0. No frame of the
+       top-level testbench reaches 2^24 cycles.
+     - risk
+     - Every declaration is widened, and the RTL builds without width
+       warnings.
+     - Top-level testbench: a frame with a preloaded count reads a value
+       with every byte non-zero through the bus. Crossing check at 32 bits.
+       Equivalence of the final netlist with the patched RTL.
+   * - F4
+     - Software written for release 1.1 that masks FRAME_CYCLES to 24 bits
+       reads a long frame modulo 2^24, and one that takes 0xFFFFFF as an
+       overrun misses it. One that enables the feature on ``REVISION == 1``
+       turns it off.
+     - risk
+     - ``doc/interface.rst`` and the integration notes tell software to test
+       ``REVISION >= 1`` and compare the whole word, and name the masking
+       case.
+     - Run ``ahb``: ID reads 0x524D0022.
+   * - F5
+     - The register table, the FRAME_CYCLES section, the saturation row of
+       "Where requests meet", the REVISION sentence and the flop and scan
+       figures describe release 1.1.
+     - note
+     - The documents give the 32-bit field, REVISION 2 and the new flop
+       and chain figures. Every other row is unchanged.
+     - The document build.
+   * - F6
+     - The 1.1 timing reports show no ``u_cdc.cycle_count`` endpoint, and the
+       wider increment is placed into a frozen layout.
+     - risk
+     - The slack of the count's endpoints is reported for the ECO's
+       layout (``runs/eco2.rst``).
+     - Sign-off timing of ``rmsc_eco2``.
+   * - F7
+     - Thirteen mutants of release 1.1, the unit self-test and a crossing
+       case search for or expect 24-bit text, and the ID value 0x524D0012
+       stands in both benches.
+     - note
+     - The 1.1 checks take the count's width as a setting, and release 1.2
+       has its own mutants.
+     - ``tests/eco2/mutants.txt``.
+   * - F8
+     - The testbench's poll across the edge where FRAME_DONE sets sees old
+       and new values that differ only in their low bytes.
+     - note
+     - None in the RTL: the register loads whole.
+     - Top-level testbench: the poll follows a frame with a preloaded count.

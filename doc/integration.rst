@@ -161,20 +161,23 @@ FRAME_DONE stays clear and FRAME_COUNT does not count it.
 Frame cycle count
 -----------------
 
-Release 1.1 reads REVISION 1 in ID bits 7..4, where release 1.0 reads 0, so
-your software can tell the two apart. From release 1.1 on, FRAME_CYCLES
-(0x028) holds the ``clk`` cycles of the last frame that FRAME_COUNT counted.
-Read it after you see FRAME_DONE, together with FRAME_COUNT, which tells you
-whether more than one frame ended since your last read. The count runs from
-the core's acceptance of START to the frame's end, so it includes the time
-that the DMA takes to start the frame's streams.
+ID bits 7..4 read REVISION 2 in release 1.2, 1 in release 1.1 and 0 in
+release 1.0, so your software can tell them apart. From release 1.1 on,
+FRAME_CYCLES (0x028) holds the ``clk`` cycles of the last frame that
+FRAME_COUNT counted. Read it after you see FRAME_DONE, together with
+FRAME_COUNT, which tells you whether more than one frame ended since your last
+read. The count runs from the core's acceptance of START to the frame's end,
+so it includes the time that the DMA takes to start the frame's streams.
 
-The field has 24 bits and saturates at 16,777,215 cycles. A 3840x2160 frame
-of both cameras with two references takes about 16.76 million cycles without
-stalls, while the frame time at 60 fps is 18.33 million, so a product-size
-frame with more than about 0.1% of stalls reads 0xFFFFFF even when it meets
-its budget. Until that is decided (finding E2 of ``doc/design_review.rst``),
-take 0xFFFFFF as "at least 16.78 million cycles", not as an overrun.
+In release 1.2 the field has 32 bits and saturates at 4,294,967,295 cycles
+(3.9 s). A 3840x2160 frame of both cameras with two references takes about
+16.76 million cycles without stalls and has 18.33 million at 60 fps, so
+compare the whole word with that budget. Release 1.1 has 24 bits and reads
+0xFFFFFF for any frame over 16,777,215 cycles, which a product-size frame
+with more than about 0.1% of stalls exceeds (finding E2 of
+``doc/design_review.rst``). Software written for release 1.1 that masks the
+register to 24 bits, or takes 0xFFFFFF as an overrun, must be changed for
+release 1.2.
 
 DMA requirements
 ----------------

@@ -140,7 +140,7 @@ offset        name              access  fields
 0x01C         GHOST_THRESHOLD   R/W     bits 7..0 (default 0x10)
 0x020         FRAME_COUNT       R       frames completed since ``hresetn``, 32 bits, wraps
 0x024         ID                R       bits 3..0 NUM_REFS, bits 7..4 REVISION, bits 31..16 0x524D
-0x028         FRAME_CYCLES      R       bits 23..0 ``clk`` cycles of the last frame reported done, saturating
+0x028         FRAME_CYCLES      R       ``clk`` cycles of the last frame reported done, 32 bits, saturating
 ============  ================  ======  ===============================================================
 
 Unlisted bits read 0. ``irq`` is 1 while any bit of INT_STATUS and INT_ENABLE
@@ -152,18 +152,26 @@ is set in both.
   copy of it.
 - FRAME_SIZE values outside the ranges of the specification give an undefined
   frame. REFS_VALID values above ``NUM_REFS`` count as ``NUM_REFS``.
-- REVISION is 1 from release 1.1 on. Release 1.0 has no FRAME_CYCLES
-  register, reads 0 at 0x028 and 0 in REVISION.
+- REVISION is 2 in release 1.2 and 1 in release 1.1. Release 1.0 has no
+  FRAME_CYCLES register, reads 0 at 0x028 and 0 in REVISION. Test for
+  ``REVISION >= 1`` before you use FRAME_CYCLES.
 
 FRAME_CYCLES
 ~~~~~~~~~~~~
 
-FRAME_CYCLES (release 1.1) lets software check each frame against its cycle
-budget. Bits 23..0 hold the number of ``clk`` cycles in which the core was busy
-with the last frame that FRAME_COUNT counted; bits 31..24 read 0. The first
-cycle counted is the one after the ``clk`` edge on which the core accepts the
-frame's START, and the last is the cycle in which the core detects the frame's
-end. A frame longer than 16,777,215 cycles reads 0xFFFFFF.
+FRAME_CYCLES lets software check each frame against its cycle budget. It
+holds the number of ``clk`` cycles in which the core was busy with the last
+frame that FRAME_COUNT counted. The first cycle counted is the one after the
+``clk`` edge on which the core accepts the frame's START, and the last is the
+cycle in which the core detects the frame's end. A frame of 4,294,967,295
+cycles or more (3.9 s at 1.1 GHz) reads 0xFFFFFFFF.
+
+Release 1.1 has the same register with 24 bits, saturating at 0xFFFFFF, and
+bits 31..24 read 0. A product frame of both cameras at 3840x2160 takes about
+16.76 million cycles without stalls, so with stalls it reads 0xFFFFFF in
+release 1.1 and its true count in release 1.2. Compare the whole word with
+the frame's budget. Software that masks the register to bits 23..0, or takes
+0xFFFFFF as an overrun, reads a long frame of release 1.2 wrongly.
 
 - Seen at the ports, FRAME_CYCLES is the number of rising ``clk`` edges from
   the first edge with ``tile_ready`` at 1 to the edge of the frame's last
@@ -215,7 +223,7 @@ START pending at a frame's end                                      both frames 
 ``rst_n`` ends, START in the first cycle after                      the frame is counted from its acceptance, as any other
 ``hresetn`` while a frame runs, or before its FRAME_DONE sets       FRAME_CYCLES reads 0 until a frame started after the reset is done, also with a START pending at the old frame's end
 ``hresetn`` ends, read of FRAME_CYCLES in the first cycle after      returns 0
-frame longer than 16,777,215 cycles                                 FRAME_CYCLES reads 0xFFFFFF
+frame of 4,294,967,295 cycles or more                               FRAME_CYCLES reads 0xFFFFFFFF
 tile buffer: load and fill/resample on the same cycle               the fill's read goes first; the load's write waits
 patch buffers: patch load and fill on the same cycle                the fill's read goes first; the load's write waits
 window banks: write of group ``c+5`` while block ``c`` is searched  the write's half is never read by that search

@@ -320,9 +320,9 @@ with one end in each domain. Towards the sequencer it gives ``frame_go``
 (pulse) with the shadow's values held, and it takes ``frame_done`` (pulse)
 and ``busy``.
 
-In release 1.1, ``rmsc_cdc`` also counts the busy cycles of each frame on
-``clk`` (``cycle_count``, cleared by ``frame_go`` and the core reset,
-saturating at 24 bits) and holds the count of the frame that ended
+From release 1.1 on, ``rmsc_cdc`` also counts the busy cycles of each frame
+on ``clk`` (``cycle_count``, cleared by ``frame_go`` and the core reset,
+saturating at 32 bits in release 1.2 and at 24 bits in release 1.1) and holds the count of the frame that ended
 (``cycle_hold``, loaded on ``frame_done``, no reset) for ``rmsc_regs``, which
 copies it into FRAME_CYCLES (``frame_cycles``) on ``done_event``. The
 ``hclk`` end remembers an acceptance that arrives before the done event of the

@@ -1,61 +1,97 @@
-Release 1.1 ECO
+Functional ECOs
 ===============
 
-Release 1.1 of ``rmsc`` adds the FRAME_CYCLES register at 0x028, sets REVISION
-(ID bits 7..4) to 1, and fixes the loss of a frame-done event found by the
-review of the change (finding E1 of ``doc/design_review.rst``). It is built as
-a functional ECO on the routed database of release 1.0, which stays as it was:
-``rtl/``, ``tb/``, ``design.json``, ``constraints/`` and the flow scripts of
-release 1.0 are unchanged, so ``make`` still rebuilds the 1.0 layout, and
-``make start-def`` compares its routed DEF with the one built from release
-1.0's commit (``runs/rebuild_1.0.txt``).
+Releases 1.1 and 1.2 of ``rmsc`` are functional ECOs, each on the routed
+database of the release before it:
+
+=======  ===============================================  ============  ==========================================
+release  change                                           starts from   patch sets, in the order applied
+=======  ===============================================  ============  ==========================================
+1.1      FRAME_CYCLES at 0x028 (24 bits), REVISION 1,     release 1.0   ``eco/*.patch``
+         fix of finding E1 of ``doc/design_review.rst``
+1.2      FRAME_CYCLES widened to 32 bits, REVISION 2      release 1.1   ``eco/*.patch``, then
+         (finding E2)                                                   ``eco/release-1.2/*.patch``
+=======  ===============================================  ============  ==========================================
+
+Release 1.0 stays as it was: ``rtl/``, ``tb/``, ``design.json``,
+``constraints/`` and the flow scripts of release 1.0 are unchanged, so
+``make`` still rebuilds the 1.0 layout. ``make start-def`` compares the
+rebuilt routed DEFs of releases 1.0 and 1.1 with those of their release runs
+(``runs/rebuild_1.0.txt`` and ``runs/rebuild_1.1.txt``).
 
 Patches
 -------
 
-``make eco-src`` copies the frozen sources to ``build/eco1/src`` and applies
-these patches to the copy:
+Each patch set edits a copy of the frozen sources in ``build/eco1/src`` (1.1)
+or ``build/eco2/src`` (1.2). The 1.2 copy takes the 1.1 set first.
 
-=====================  ================================================================
-patch                  changes
-=====================  ================================================================
-``rtl.patch``          ``rmsc_cdc.v`` (cycle count, held count, queued frame, report
-                       flag), ``rmsc_regs.v`` (FRAME_CYCLES, REVISION), ``rmsc.v``
-``tb.patch``           ``rmsc_tb.sv`` and ``rmsc_dma.sv`` (the checks of release 1.1)
-``fourstate.patch``    the ID value of the four-state reset bench
-``design.patch``       ``design.json`` pointing at the patched RTL and testbench
-=====================  ================================================================
+======================================  ================================================================
+patch                                   changes
+======================================  ================================================================
+``rtl.patch``                           ``rmsc_cdc.v`` (cycle count, held count, queued frame, report
+                                        flag), ``rmsc_regs.v`` (FRAME_CYCLES, REVISION), ``rmsc.v``
+``tb.patch``                            ``rmsc_tb.sv`` and ``rmsc_dma.sv`` (the checks of release 1.1)
+``fourstate.patch``                     the ID value of the four-state reset bench
+``design.patch``                        ``design.json`` pointing at the patched RTL and testbench
+``release-1.2/rtl.patch``               the count, the held count, FRAME_CYCLES and the wire between
+                                        them at 32 bits, REVISION 2
+``release-1.2/tb.patch``                the testbench checks of release 1.2
+``release-1.2/fourstate.patch``         the ID value of release 1.2
+``release-1.2/design.patch``            ``design.json`` pointing at the 1.2 copy
+======================================  ================================================================
 
 The reference model needs no change, because it predicts the streams and not
 the registers.
 
-Building the ECO
-----------------
+Building an ECO
+---------------
+
+One set of make rules (``eco.mk``) and one ECO stage (``flow/eco.tcl``) serve
+both releases. A release names its start layout, that layout's scan chain
+report, its patch sets, the prefix of its new cells and nets (``eco1_``,
+``eco2_``) and its settings (``flow/eco_settings.tcl``,
+``flow/eco2_settings.tcl``). The targets carry the release's name:
 
 ======================  ==============================================================================
 target                  result
 ======================  ==============================================================================
-``eco-synth``           ``build/eco1/synth/rmsc.v``, the patched RTL synthesized with the script of 1.0
-``eco-plan``            ``build/eco1/plan.tcl``: the registers whose next state changed (found by
-                        simulating both netlists' cones on 16,384 random patterns), the new registers,
-                        and the cells of their fan-in cones down to registers, ports and the
-                        start layout's own logic (``scripts/eco_plan.py``)
-``eco-place``           ``flow/eco.tcl`` on ``build/pnr/final.odb``: the cones copied in, the cells that
-                        drive nothing removed, new cells legalized around the locked 1.0 cells, new
-                        flops as scan flops under leaf buffers of their own and appended to a chain of
-                        their clock, repair of the new logic, and cells with setup slack swapped to a
-                        smaller size in place to keep the utilization band, all with incremental
-                        global routing
-``eco-route``           detailed routing of the nets without wires (``flow/eco_route.tcl``)
-``eco-finish``          fill and hand-off files, with the finish stage of release 1.0
-``eco``                 ``build/eco1/pnr/final.gds``
+``eco2-src``            the patched copy
+``eco2-synth``          ``build/eco2/synth/rmsc.v``, the patched RTL synthesized with the script of 1.0
+``eco2-plan``           ``build/eco2/plan.tcl``: the changed and new registers and the cells of their
+                        fan-in cones down to registers, ports and the start layout's own logic
+                        (``scripts/eco_plan.py``)
+``eco2-place``          ``flow/eco.tcl`` on the start database: the cones copied in, the cells that
+                        drive nothing removed, new cells legalized around the locked start cells, new
+                        flops as scan flops under leaf buffers of their own and appended to the ends of
+                        their clock's chains, repair of the new logic, all with incremental global
+                        routing
+``eco2-route``          detailed routing of the nets without wires (``flow/eco_route.tcl``)
+``eco2-finish``         fill and hand-off files, with the finish stage of release 1.0
+``eco2``                ``build/eco2/pnr/final.gds``
+``signoff-eco2``        the sign-off command on ``signoff/rmsc_eco2.toml``, the own checks of the
+                        layout, the equivalence checker, the unit, crossing and mutant checks
 ======================  ==============================================================================
 
-The 1.0 database has no spare cells, so the ECO changes every layer from the
-cells up. It is not a metal-only ECO.
+The ``eco1-*`` targets do the same for release 1.1, and ``make signoff`` runs
+all three releases. A change to the shared stage must leave the 1.1 DEF as it
+was: ``make start-def`` fails otherwise.
 
-``make signoff`` builds both releases, runs ``signoff/rmsc.toml`` and
-``signoff/rmsc_eco1.toml`` one after the other, and runs the own checks on
-both layouts. For release 1.1 these add the equivalence of the final netlist
-with the patched RTL, the unit and crossing checks of ``tests/eco1`` and the
-mutants of the new RTL lines (``tests/bench.rst``).
+A register has changed when its next state differs between the two
+netlists on any of 16,384 uniform random patterns or of four sets in which
+each leaf is drawn mostly 1 or mostly 0, or when it reads a new register. The
+skewed sets and the rule on new registers were added for release 1.2. Its
+change to the low 24 bits of the count shows only where those bits are all
+1, which a uniform pattern reaches at most once in 16 million, so uniform
+patterns alone found 10 changed registers where there are 34. Both rules
+leave the plan of release 1.1 unchanged. A cell of the start layout is reused only where its
+net carries the same function on every set. The equivalence checker and the
+sign-off's equivalence check then prove the final netlist against the patched
+RTL.
+
+Release 1.1 gave area back by swapping cells with setup slack to a smaller
+size, down to 52.7% utilization. Release 1.2 gives area back only past 53%,
+which its new logic does not reach, so that it resizes no start cell for
+area.
+
+The 1.0 database has no spare cells, so each ECO changes every layer from the
+cells up. Neither is a metal-only ECO.
