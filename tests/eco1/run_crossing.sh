@@ -40,7 +40,7 @@ run_all() {
   local objects=$1
   local failed=0
   local runs=0
-  for test in basic wide pending hreset_mid hreset_queued rst_end hreset_end read_stream; do
+  for test in basic wide wide_stream pending hreset_mid hreset_queued rst_end hreset_end read_stream; do
     # The queued case needs the done event one cycle late every time, so it runs without the random jitter.
     local late=""
     local variants=("" +jitter)

@@ -122,6 +122,21 @@ module crossing_tb;
     if (value !== expected) fail($sformatf("FRAME_CYCLES %h, expected %h", value, expected));
   endtask
 
+  // Read FRAME_CYCLES pipelined, one read in every hclk cycle, and keep FRAME_DONE beside each value
+  task automatic poll_frame_cycles(input int count, ref logic [31:0] values[$], ref logic done_seen[$]);
+    @(posedge hclk); #0.1;
+    ahb_hsel = 1; ahb_htrans = 2'b10; ahb_hwrite = 0; ahb_haddr = FRAME_CYCLES;
+    for (int i = 0; i < count; i++) begin
+      @(posedge hclk); #0.1;
+      if (i == count - 1) begin
+        ahb_htrans = 0; ahb_hsel = 0;
+      end
+      if (!ahb_hreadyout) fail($sformatf("wait state in read %0d of the poll", i));
+      values.push_back(ahb_hrdata);
+      done_seen.push_back(dut.u_regs.int_status[0]);
+    end
+  endtask
+
   task automatic pulse_hresetn(input int cycles);
     @(posedge hclk); #0.1; hresetn = 0;
     repeat (cycles) @(posedge hclk);
@@ -177,6 +192,51 @@ module crossing_tb;
       run_preloaded(64'hA5A5_A5A5_A5A5_A5A5 & SATURATED, 10, 100);
       run_preloaded(64'h5A5A_5A5A_5A5A_5A5A & SATURATED, 10, 100);
       expect_reg(FRAME_COUNT, 8, "FRAME_COUNT after the wide frames");
+    end
+
+    if (test == "wide_stream") begin
+      // poll across the update from a value to one that differs from it in every bit
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] values[$];
+      logic done_seen[$];
+      int first_new;
+      int first_done;
+      old_value = 32'(64'h5A5A_5A5A & SATURATED);
+      new_value = 32'(64'hA5A5_A5A5 & SATURATED);
+      run_preloaded(64'(old_value) - 90, 10, 100);
+      write(INT_STATUS, 1);
+      expect_reg(INT_STATUS, 0, "INT_STATUS before the polled frame");
+
+      // preload the next frame, then poll from 8 cycles before its end
+      frame_length = 100;
+      write(CTRL, 1);
+      wait (dut.busy);
+      @(negedge clk);
+      while (dut.u_cdc.cycle_count != 10) @(negedge clk);
+      dut.u_cdc.cycle_count = BITS'(64'(new_value) - 90);
+      wait (dut.busy && dut.left == 8);
+      poll_frame_cycles(24, values, done_seen);
+
+      first_new = -1;
+      first_done = -1;
+      foreach (values[i]) begin
+        if (values[i] !== old_value && values[i] !== new_value) fail($sformatf("poll read %0d: %h", i, values[i]));
+        if (values[i] === new_value && first_new < 0) first_new = i;
+        if (values[i] === old_value && first_new >= 0) fail($sformatf("poll read %0d: old value after the new", i));
+        if (done_seen[i] && first_done < 0) first_done = i;
+      end
+      $display("poll of %0d reads: %0d of %h, then %h, FRAME_DONE set before read %0d", values.size(),
+               first_new < 0 ? values.size() : first_new, old_value, new_value, first_done);
+      if (first_new <= 0) fail("the poll did not see both values");
+      if (first_done <= 0) fail("FRAME_DONE did not set inside the poll");
+
+      // The read data is registered at the end of the address phase, so the first new value is the read after the
+      // one that sees FRAME_DONE set.
+      if (first_new >= 0 && first_done > 0 && first_new != first_done + 1)
+        fail($sformatf("first new value in read %0d, FRAME_DONE set before read %0d", first_new, first_done));
+      expect_reg(FRAME_CYCLES, new_value, "FRAME_CYCLES after the poll");
+      expect_reg(FRAME_COUNT, 2, "FRAME_COUNT after the poll");
     end
 
     if (test == "pending") begin

@@ -138,6 +138,31 @@ module rmsc_cdc_tb (
     end
   end
 
+  // Hold a saturated count until frame_go or the core reset
+  logic was_saturated = 1'b0;
+  longint saturated_cycles = 0;
+
+  always @(posedge clk) begin
+    if (was_saturated) begin
+      saturated_cycles <= saturated_cycles + 1;
+      if (64'(dut.cycle_count) != SATURATED) begin
+        errors = errors + 1;
+        $display("ERROR: count left 0x%0h for 0x%0h without frame_go or the core reset", SATURATED,
+                 dut.cycle_count);
+      end
+    end
+    was_saturated <= rst_core_n && !frame_go && 64'(dut.cycle_count) == SATURATED;
+  end
+
+  // count frames that start on the edge where the last one is done
+  int back_to_back = 0;
+
+  always @(posedge clk) begin
+    if (frame_go && frame_done) begin
+      back_to_back <= back_to_back + 1;
+    end
+  end
+
   // Report progress through long frames
   always @(posedge clk) begin
     if (busy && busy_cycles > 0 && busy_cycles % (1 << 22) == 0) begin
@@ -166,23 +191,31 @@ module rmsc_cdc_tb (
     wait (frames_done > ended);
   endtask
 
-  // Set the count mid-frame to stand for a frame too long to simulate
-  task automatic run_preloaded(input longint preload, input int after, input int cycles);
-    int ended;
-    longint total;
-    ended = frames_done;
-    length = cycles;
-    gap_at = -1;
-    total = preload - after + cycles;
-    expected[frames_done] = total > SATURATED ? SATURATED : total;
-    $display("frame %0d: %0d busy cycles, count set to 0x%0h after %0d of them (0x%0h in all)", frames_done, cycles,
-             preload, after, total);
-    write_start();
+  // Set the count once it reaches a given value in a busy cycle
+  task automatic preload_count(input longint preload, input int after);
     @(negedge clk);
     while (!(busy && 64'(dut.cycle_count) == 64'(after))) begin
       @(negedge clk);
     end
     dut.cycle_count = BITS'(preload);
+  endtask
+
+  // Set the count mid-frame to stand for a frame too long to simulate
+  task automatic run_preloaded(input longint preload, input int after, input int cycles, input int gap_start = -1,
+                               input int gap_length = 0);
+    int ended;
+    longint total;
+    ended = frames_done;
+    length = cycles;
+    gap_at = gap_start;
+    gap_cycles = gap_length;
+    total = preload - after + cycles;
+    expected[frames_done] = total > SATURATED ? SATURATED : total;
+    $display("frame %0d: %0d busy cycles, count set to 0x%0h after %0d of them (0x%0h in all)%s", frames_done, cycles,
+             preload, after, total,
+             gap_start > 0 ? $sformatf(", busy low for %0d cycles after %0d", gap_length, gap_start) : "");
+    write_start();
+    preload_count(preload, after);
     wait (frames_done > ended);
   endtask
 
@@ -288,9 +321,46 @@ module rmsc_cdc_tb (
       wait_checked();
       run_preloaded(64'h5A5A_5A5A_5A5A_5A5A & SATURATED, 5, 16);
       wait_checked();
+
+      // End frames on the carry into bit 24 and one cycle after it
+      run_preloaded((64'd1 << 24) - 35, 5, 40);
+      wait_checked();
+      run_preloaded((64'd1 << 24) - 34, 5, 40);
+      wait_checked();
+
+      // Hold busy low for 7 cycles while the count stands at 0xFFFFFF
+      run_preloaded(24'hFFFFFF - 15, 5, 40, 20, 7);
+      wait_checked();
+
+      // Saturate a frame with the next START pending at its end
+      $display("frame %0d: 2000 busy cycles, count set to 0x%0h after 10 of them, next START pending at its end",
+               frames_done, SATURATED - 100);
+      length = 2000;
+      gap_at = -1;
+      expected[frames_done] = SATURATED;
+      expected[frames_done + 1] = 2000;
+      back_to_back = 0;
+      write_start();
+      preload_count(SATURATED - 100, 10);
+      repeat (100) @(posedge clk);
+      write_start();
+      wait (frames_done == 22);
+      wait_checked();
+      if (back_to_back != 1) begin
+        errors = errors + 1;
+        $display("ERROR: the frame after the saturated one started on %0d frame_done edges, expected 1", back_to_back);
+      end
     end
 
-    if (errors == 0 && frames_checked == (BITS > 24 ? 17 : 8)) begin
+    // The monitor must have watched a saturated count
+    if (saturated_cycles == 0) begin
+      errors = errors + 1;
+      $display("ERROR: the count never saturated");
+    end else begin
+      $display("count held at 0x%0h for %0d cycles", SATURATED, saturated_cycles);
+    end
+
+    if (errors == 0 && frames_checked == (BITS > 24 ? 22 : 8)) begin
       $display("UNIT PASS: %0d frames", frames_checked);
     end else begin
       $display("UNIT FAIL: %0d errors, %0d frames checked", errors, frames_checked);
