@@ -543,6 +543,12 @@ and the queued-frame flag). They are appended to the ends of their domain's
 chains, each to the shortest chain, so that the ``clk`` chains hold 581 or 582
 flops and the ``hclk`` chain 187, and a full shift still takes about 5.8 us.
 
+Release 1.2 adds 24 flops in a second ECO: 16 in the ``clk`` domain (bits
+31..24 of the count and of its held copy) and 8 in the ``hclk`` domain (bits
+31..24 of FRAME_CYCLES). They join the ends of their domain's chains in the
+same way, so that the ``clk`` chains hold 582 or 583 flops and the ``hclk``
+chain 195.
+
 Floorplan
 ---------
 

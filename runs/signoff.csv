@@ -43,3 +43,25 @@ rmsc_eco1,setup_slack_ns,0.024762
 rmsc_eco1,synth_cells,44951
 rmsc_eco1,timed_endpoints,38100
 rmsc_eco1,wire_length_um,371083
+rmsc_eco2,bench_block_cycles,256
+rmsc_eco2,bench_block_cycles_lat400,256
+rmsc_eco2,bench_block_cycles_lat600,259
+rmsc_eco2,bench_block_cycles_lat800,283
+rmsc_eco2,bench_block_mean_cycles,256.4
+rmsc_eco2,bench_block_mean_cycles_lat400,256.4
+rmsc_eco2,bench_block_mean_cycles_lat600,291.1
+rmsc_eco2,bench_block_mean_cycles_lat800,331.6
+rmsc_eco2,bench_frame_cycles,27703
+rmsc_eco2,cell_area_um2,8009.46
+rmsc_eco2,core_area_um2,27322.6
+rmsc_eco2,die_area_um2,28811.1
+rmsc_eco2,excepted_endpoints,1358
+rmsc_eco2,exceptions,20
+rmsc_eco2,hold_slack_ns,0.004611
+rmsc_eco2,max_delays_ns,12.909
+rmsc_eco2,period_ns,0.909
+rmsc_eco2,power_mw,60.3405
+rmsc_eco2,setup_slack_ns,0.024762
+rmsc_eco2,synth_cells,45014
+rmsc_eco2,timed_endpoints,38197
+rmsc_eco2,wire_length_um,375410
