@@ -8,27 +8,28 @@ with ``make signoff`` and then ``make handoff``, which gathers every item into
 ``make handoff`` fails when the sign-off output is missing or judged another
 layout. Nothing in the folder is committed.
 
-The hand-off is release 1.1, the ECO's layout in ``build/eco1``, with the
-sign-off output of ``signoff/rmsc_eco1.toml``. ``make handoff-1.0`` gathers
-the same items of release 1.0 into ``build/handoff-1.0/``.
+The hand-off is release 1.2, the second ECO's layout in ``build/eco2``,
+with the sign-off output of ``signoff/rmsc_eco2.toml``. ``make handoff-1.1``
+and ``make handoff-1.0`` gather the same items of releases 1.1 and 1.0 into
+``build/handoff-1.1/`` and ``build/handoff-1.0/``.
 
 Items
 -----
 
-The items of release 1.1 come from the release run r3, built from a clean
-checkout with an empty ``build/`` (``runs/release.rst``). Those of release 1.0
-came from run r1.
+The items of release 1.2 come from the release run r4, built from a clean
+checkout with an empty ``build/`` (``runs/release.rst``). Those of release 1.1
+came from run r3 and those of release 1.0 from run r1.
 
 ====================================  =========================================  ======================================
 item                                  file in ``build/handoff/``                 built by
 ====================================  =========================================  ======================================
-routed database and DEF               ``layout/final.odb``, ``final.def``        ``make eco``
-GDS, cells merged, no metal fill      ``layout/final.gds``                       ``make eco``
+routed database and DEF               ``layout/final.odb``, ``final.def``        ``make eco2``
+GDS, cells merged, no metal fill      ``layout/final.gds``                       ``make eco2``
 abstract LEF                          ``views/rmsc.lef``                         ``make handoff``
 Liberty of mode ``func``, SS, TT, FF  ``views/rmsc_{ss,tt,ff}.lib``              ``make handoff``, one corner a session
 netlist without taps, fill and decap  ``netlist/rmsc.v``                         ``make handoff``
 netlist with every cell and supply    ``netlist/rmsc_physical.v``                ``make handoff``
-SPEF                                  ``parasitics/rmsc.spef``                   ``make eco``
+SPEF                                  ``parasitics/rmsc.spef``                   ``make eco2``
 SDC of each mode and corner           ``sdc/rmsc_{func,shift}_{ss,tt,ff}.sdc``   ``make handoff``
 grade set-up script and its derates   ``grade/rmsc_grade.tcl``, ``derates.txt``  ``make grade``
 pin order, checked                    ``pins/pin_order.txt``                     ``make handoff``

@@ -232,16 +232,19 @@ block, and the SoC's own drop down to the bumps comes on top of the block's.
 The block's grid joins the M1 and M2 rails through single-cut stacks to
 0.16 um M7 straps, and these to a mesh of 2.0 um M8 and M9 straps, 6.0 um
 apart for each net. Its drop budget is derived in ``doc/spec.rst`` (Power
-grid). Its worst drop in run r3 (release 1.1), beside release 1.0's:
+grid). Its worst drop in run r4 (release 1.2), beside those of releases 1.1
+and 1.0:
 
 ======================================================  ==========================================  ======================================
 figure                                                  VDD                                         VSS
 ======================================================  ==========================================  ======================================
-worst static drop, fed at the bump array (r3)           1.20%, 8.4 mV                               1.04%, 7.3 mV
-where                                                   a new clock leaf buffer, (99.5, 46.2) um    pins of window bank 1, (77.9, 79.1) um
+worst static drop, fed at the bump array (r4)           1.22%, 8.5 mV                               1.04%, 7.3 mV
+where                                                   clock leaf buffer of 1.1, (99.5, 46.2) um    pins of window bank 1, (77.9, 79.1) um
 feed points under the 16 um pads                        230                                         207
-fed at each pad's centre, one point a strap (r3)        1.54%, 10.8 mV                              1.23%, 8.6 mV
+fed at each pad's centre, one point a strap (x12)       1.55%, 10.9 mV                              1.23%, 8.6 mV
 feed points at the pads' centres                        30                                          27
+release 1.1, fed at the bump array (r3)                 1.20%, 8.4 mV                               1.04%, 7.3 mV
+release 1.1, fed at each pad's centre (r3)              1.54%, 10.8 mV                              1.23%, 8.6 mV
 release 1.0, fed at the bump array (r1)                 1.11%, 7.8 mV                               1.18%, 8.3 mV
 release 1.0, fed over every M9 strap (c21)              0.94%, 6.6 mV                               0.80%, 5.6 mV
 ======================================================  ==========================================  ======================================
@@ -250,20 +253,22 @@ The block's own drop takes about 1.2 of the 3 points. The rest covers the SRAM
 power, which is an estimate, and your own drop down to the bumps must be
 added to the block's. How much of the drop depends on your bump connection
 shows in the comparison. Fed at one point a strap at each pad's centre, as in
-run b12, the worst drop rises from 1.20% to 1.54% on VDD and from 1.04% to
-1.23% on VSS (``make eco-ir-centre``), a fifth to a quarter more, and both stay
-near half the limit. If your bump connection reaches the block's straps only
+run b12, the worst drop of release 1.2 rises from 1.22% to 1.55% on VDD and
+from 1.04% to 1.23% on VSS (``make eco2-ir-centre``, run x12 on the layout of
+r4), a fifth to a quarter more, and both stay near half the limit. If your bump connection reaches the block's straps only
 at the pads' centres, count on the higher figures.
 
 ``make drop-map`` draws the drop of both rails from a sign-off run's IR
 tables, with the bumps and the worst point marked, into ``build/signoff/rmsc/drop_map.png``, and
-``make signoff`` draws that of release 1.1 into ``build/signoff/rmsc_eco1/drop_map.png``.
+``make signoff`` draws those of releases 1.1 and 1.2 into ``build/signoff/rmsc_eco1/drop_map.png``
+and ``build/signoff/rmsc_eco2/drop_map.png``.
 
 The power figures below come from the workload run of the testbench in mode
-``func`` at TT, in run r3. The workload run of release 1.1 ends with five
-small frames after the workload itself, which doubles its length (56.1 us
+``func`` at TT, in run r4. The workload run of releases 1.1 and 1.2 ends with
+five small frames after the workload itself, which doubles its length (56.1 us
 against 25.6 us) at a lower average activity, so its figures are lower than
 release 1.0's (67.5 mW in run r1) without any change of the design's power.
+Release 1.1 read the same totals in run r3.
 
 ==========  ====  =======================================================
 part        mW    source
@@ -286,16 +291,16 @@ Scan
 
 Each flop is on one of 16 scan chains, and each chain stays within one clock
 domain. The chain lengths come from the scan stitching of release 1.0 and the
-ECO of release 1.1, which appended its 74 new flops to the chains' ends (run
-r3).
+ECOs of releases 1.1 and 1.2, which appended their 74 and 24 new flops to the
+chains' ends (run r4).
 
-==================  ========  =====  =============
-chains              clock     flops  pattern out
-==================  ========  =====  =============
-0 to 3, 5, 6, 8     ``clk``   582    as shifted in
-4, 7, 9 to 14       ``clk``   581    inverted
-15                  ``hclk``  187    inverted
-==================  ========  =====  =============
+======================  ========  =====  =============
+chains                  clock     flops  pattern out
+======================  ========  =====  =============
+1, 3 to 7, 9            ``clk``   582    as shifted in
+0, 2, 8, 10 to 14       ``clk``   583    inverted
+15                      ``hclk``  195    inverted
+======================  ========  =====  =============
 
 Each scan flop passes its scan input on inverted, because no ASAP7 scan flop
 has a Q output. A chain of odd length therefore returns its pattern inverted.
@@ -304,12 +309,12 @@ To shift:
 1. Set ``test_mode`` and ``scan_en`` to 1 and hold ``rst_n`` and ``hresetn``
    at 1.
 2. Clock ``clk`` and ``hclk`` together at up to 100 MHz.
-3. Shift 582 cycles to load or unload all chains, about 5.8 us at 100 MHz.
+3. Shift 583 cycles to load or unload all chains, about 5.8 us at 100 MHz.
 
 In ``test_mode`` the ``rst_n`` synchronizer is bypassed, so that the reset is
 controlled from its pin during capture. ``make check-scan`` shifts a pattern
-through the chains of the routed netlist in the simulator, and in run r3 it
-checked 1,536 bits on the 16 chains of release 1.1 with none wrong.
+through the chains of the routed netlist in the simulator, and in run r4 it
+checked 1,536 bits on the 16 chains of release 1.2 with none wrong.
 
 What the timing views leave out
 -------------------------------
