@@ -4,8 +4,9 @@ Mudstone-RMSC integration notes
 These notes are for the SoC team that places ``rmsc`` twice beside the ISP's
 DMA block. The ports and registers are in ``doc/interface.rst``, and the files
 that you receive are listed in ``doc/handoff.rst``. Figures measured on the
-layout come from the release run r3 of release 1.1 (``runs/release.rst``),
-unless a table names another run. Release 1.0's came from run r1.
+layout come from the release run r4 of release 1.2 (``runs/release.rst``),
+unless a table names another run. Release 1.1's came from run r3 and release
+1.0's from run r1.
 
 Placement and pins
 ------------------
@@ -80,15 +81,16 @@ delay.
 ========  =====  =====  =====
 clock     SS     TT     FF
 ========  =====  =====  =====
-``clk``   221.4  165.0  136.7
-``hclk``  112.8  83.4   68.6
+``clk``   221.6  165.1  136.7
+``hclk``  114.7  85.0   70.1
 ========  =====  =====  =====
 
 The values are the mean clock arrival at the registers, in ps from the clock
-pin, at the SS, TT and FF corners of run r3 (``timing/summary.txt`` of the
-hand-off). Release 1.0 read 220.9, 164.7 and 136.6 on ``clk`` and 109.4, 80.8
-and 66.5 on ``hclk`` (run r1), because the ECO's new flops hang under leaf
-buffers of their own. The inputs are timed as driven by a ``BUFx2_ASAP7_75t_L`` and the outputs
+pin, at the SS, TT and FF corners of run r4 (``timing/summary.txt`` of the
+hand-off). Release 1.1 read 221.4, 165.0 and 136.7 on ``clk`` and 112.8, 83.4
+and 68.6 on ``hclk`` (run r3), and release 1.0 read 220.9, 164.7 and 136.6 on
+``clk`` and 109.4, 80.8 and 66.5 on ``hclk`` (run r1), because the ECOs' new
+flops hang under leaf buffers of their own. The inputs are timed as driven by a ``BUFx2_ASAP7_75t_L`` and the outputs
 with a 5 fF load (``constraints/rmsc_ports.tcl``). Your drivers must be at
 least that strong and your loads no heavier.
 
@@ -97,7 +99,7 @@ Hold margin at the ports
 
 The constraints give every input and output a minimum delay of 0 from the
 mean clock arrival. The margins below are the hold slack left at the ports in
-run r3 (release 1.1), after the 8 ps hold uncertainty, from the hand-off's
+run r4 (release 1.2), after the 8 ps hold uncertainty, from the hand-off's
 timing sessions (``timing/port_groups.txt``). An input may change up to its
 margin before the clock reaches the block's port registers, and an output
 keeps its old value for at least its margin after that.
@@ -105,17 +107,17 @@ keeps its old value for at least its margin after that.
 ===================================  ================  =================  =====
 ports                                input (SS/TT/FF)  output (SS/TT/FF)  mode
 ===================================  ================  =================  =====
-tile, refw, preq, patch, bayer, wpl  35.2/23.2/8.0     96.7/66.2/43.9     func
-vec                                  57.6/38.9/19.5    93.7/64.6/43.0     func
-AHB-Lite, ``hresetn``, ``irq``       36.3/22.2/10.3    120.2/77.8/52.8    func
-``scan_in``, ``scan_out``            53.3/37.3/18.8    149.3/94.3/62.3    shift
+tile, refw, preq, patch, bayer, wpl  35.2/23.5/8.2     96.5/66.3/43.9     func
+vec                                  57.5/39.0/19.6    93.1/64.4/42.9     func
+AHB-Lite, ``hresetn``, ``irq``       44.4/28.1/13.4    121.4/78.0/52.7    func
+``scan_in``, ``scan_out``            53.2/37.0/18.2    142.6/97.5/59.4    shift
 ===================================  ================  =================  =====
 
 Values are in ps. The layout flow repairs hold to a margin of 2 ps at the
 clock tree and 4 ps at the global routes on every register, and to 10 ps on
-every data and scan input, on its estimates, and the ECO of release 1.1 to
-5 ps on the paths that it touches. After extraction the stream inputs keep
-8.0 ps at FF (``tile_data[9]``). A top level that times the block flat
+every data and scan input, on its estimates, and the ECOs of releases 1.1
+and 1.2 to 5 ps on the paths that they touch. After extraction the stream
+inputs keep 8.2 ps at FF (``tile_data[9]``). A top level that times the block flat
 usually reads hold at the ports a few ps worse than the block alone, so the
 DMA must launch the stream inputs from the balanced edge, with no early
 clock.
@@ -324,7 +326,7 @@ The Liberty views of ``rmsc`` (``rmsc_ss.lib``, ``rmsc_tt.lib`` and
 ``func``, one corner a session, from the constraints without the driving cell.
 ``make view-check`` times each port group through the SS and FF views against
 the port budgets and compares the slack with the routed block's own timing.
-In run r3 every group agreed within 3.1 ps, against a tolerance of 4 ps, once
+In run r4 every group agreed within 3.1 ps, against a tolerance of 4 ps, once
 you add what the views leave out:
 
 1. The clock-to-output arcs carry no derates. Put the corner's cell derates

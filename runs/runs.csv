@@ -55,3 +55,8 @@ ci5,31abddb,place,35.8,0.0,-2.4,,,7881.7,59650,CI run in a clean clone with an e
 r2,31abddb,signoff,24.8,0.0,4.6,,0,7982.9,61287,first release run of 1.1 from a clean checkout: SIGNOFF PASS for rmsc and rmsc_eco1 and the own checks of both layouts; the ECO's equivalence target then laid out 1.0 again from the patched netlist (fixed in 5ba6bd6) and rewrote the chain report so the later steps remade the ECO and do not count
 r3,5ba6bd6,signoff,24.8,0.0,4.6,,0,7982.9,61287,release run of 1.1 from a clean checkout: make signoff in 81 min 10 s gave SIGNOFF PASS for rmsc (29 checks) and rmsc_eco1 (30 checks) with every own check on both layouts; ECO DEF identical to x7's; equivalence proved; 39 of 40 new-line mutants killed and one equivalent; make handoff on b7b1459 (81 files) and make view-check (3.1 ps); pad-centre feed 1.54% VDD and 1.23% VSS
 ci6,2a5cdcc,place,35.8,0.0,-2.4,,,7881.7,59650,CI run in a clean clone with an empty HOME on the release records: the checks of ci5 pass in 12 min 48 s
+x9,a3a9f23,eco,12.7,0.0,4.6,,,8009.4,61516,working tree: first ECO of release 1.2 on the 1.1 database with the plan's skewed patterns (24 registers added and 34 changed where uniform patterns alone found 10 changed); area recovery at 52.9% swapped one start cell for 0.1 um2
+x10,a3a9f23,signoff,24.8,0.0,4.6,,0,8009.5,61516,working tree: ECO of release 1.2 with area recovery only past 53%: 382 cells added 153 removed 0 resized 0 moved; every layout timing equivalence and frozen check passes; bench mutants gate-level power and IR failed on a copy made by hand before the testbench patch existed; the equivalence checker proves the final netlist
+x11,a6a7530,signoff,,,,,,,,x10's layout with the patched copy remade: lock design bench coverage mutants gate-level power and IR pass and are recorded; IR 1.22% VDD 1.04% VSS; 36 of 36 new-line mutants killed; every own check of the layout passes
+x12,fca010a,signoff,,,,,,,,power and IR of x10's layout fed at each pad's centre: 1.55% VDD and 1.23% VSS
+ci7,a6a7530,place,35.8,0.0,-2.4,,,7881.7,59650,CI run in a clean clone with an empty HOME beside the sign-off x10 and x11: the checks of ci6 and the lock design bench unit and crossing checks of release 1.2 pass in 21 min 44 s
