@@ -168,3 +168,93 @@ pad's centre the drop read 1.54% on VDD and 1.23% on VSS.
 The release bars (``--release``) were not run for release 1.1: the time of
 this round went to the repeat run r3, and finding E2 stays open with the
 customer.
+
+Release 1.2
+-----------
+
+Release 1.2 is a functional ECO on the routed database of release 1.1
+(``runs/eco2.rst``). Run r4 built it from a clean checkout of fca010a with an
+empty ``build/``:
+
+.. code-block:: text
+
+   make signoff        120 min 13 s, from synthesis of the three releases to the own checks of each layout
+   make handoff        1 min 31 s, the hand-off of release 1.2 into build/handoff/ (81 files)
+   make view-check     the timing views against the block, built within make handoff
+   signoff run signoff/rmsc_eco1.toml --release --out build/signoff/rmsc_eco1-release
+   signoff run signoff/rmsc_eco2.toml --release --out build/signoff/rmsc_eco2-release
+
+``make signoff`` gave SIGNOFF PASS for ``rmsc`` (29 checks), ``rmsc_eco1``
+(30 checks) and ``rmsc_eco2`` (30 checks, the frozen check against the 1.1
+layout and the record among them). The rebuilt DEFs of release 1.0 (MD5
+1776b70684e85175883db74522eccb04) and release 1.1 (MD5
+cd24f5bcabc250bbd16856c9115a1b52) equal those of runs r1 and r3. Every own
+check passed on the three layouts: floorplan and supply layers, trunk,
+utilization, scan shift through every chain, the four-state reset of each
+release's RTL, SLVT share, grade derates, drop map and start-up cost, and for
+each ECO the equivalence of its final netlist with its patched RTL (proved),
+the unit and crossing checks with their self-tests at the count's width, and
+the mutants of the new lines (1.1: 39 of 40 killed and one equivalent; 1.2:
+36 of 36 killed). The DEF of release 1.2 came out byte for byte the same as
+that of run x10 (MD5 687da86814d27d9079306ef2c588d6ef).
+
+=====  =============  ======  ======  =======  ===  ========  ======  ======
+run    configuration  WNS ps  TNS ps  hold ps  DRC  area um2  cells   util
+=====  =============  ======  ======  =======  ===  ========  ======  ======
+r4     ``rmsc``       23.3    0.0     4.7      0    8,030.7   60,726  52.98%
+r4     ``rmsc_eco1``  24.8    0.0     4.6      0    7,982.9   61,287  52.81%
+r4     ``rmsc_eco2``  24.8    0.0     4.6      0    8,009.5   61,516  52.91%
+=====  =============  ======  ======  =======  ===  ========  ======  ======
+
+The flow's own stages of the second ECO read:
+
+.. code-block:: text
+
+   eco: 24 registers and 229 cells added, 34 registers rewired
+   eco: 153 cells that drove nothing removed
+   eco_edit: setup WNS -222.4 ps, TNS -2711.8 ps, hold WNS 4.4 ps, TNS 0.0 ps, 61390 cells, 7998.7 um2
+   eco: utilization 52.91%, -25.6 um2 to give back for 53.00%
+   eco: 0 cells swapped to a smaller size, 0 put back, 0.0 um2 given back
+   eco_repaired: setup WNS 13.8 ps, TNS 0.0 ps, hold WNS 5.3 ps, TNS 0.0 ps, 61516 cells, 8009.5 um2
+   route: 0 antenna violations, 4 routing markers
+   final: setup WNS 12.7 ps, TNS 0.0 ps, hold WNS 4.6 ps, TNS 0.0 ps, 61516 cells, 8009.5 um2
+
+Sign-off lines of ``rmsc_eco2``:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       24 of 24 items passed
+   PASS  goals        6 of 6 items passed
+   SIGNOFF PASS rmsc_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   setup/func/SS 0.024762 ns (at least 0), g_ref[1].u_matcher.pairs[261]$_DFF_P_/QN to g_ref[1].u_matcher.sads[110]$_DFF_P_/D
+   hold/func/FF 0.004611 ns (at least 0), u_vector_packer.ring[2][17]$_DFFE_PP_/QN to u_vector_packer.ring[2][15]$_DFFE_PP_/SI
+   drop/VDD 1.2201 % (at most 3), 8.54 mV at eco1_clkbuf_clk_1 (99.468, 46.17)
+   drop/VSS 1.0449 % (at most 3), 7.31 mV at g_window[1].u_bank.u_bank (77.89, 79.104)
+   cells_added 382 (at most 450), cells_removed 153 (at most 200), cells_moved 0 (at most 0)
+
+The frozen check's figures: 382 cells added, 153 removed (all listed in
+``signoff/rmsc_eco2.toml``), none resized, none moved, 1,029 nets rerouted.
+The views agreed with the block within 3.1 ps (``tile_ready`` setup at FF)
+against a tolerance of 4 ps. The hand-off's port groups and clock arrivals
+equal those of the same sessions on the layout of x10.
+
+Release bars
+~~~~~~~~~~~~
+
+Nothing was open, so the release bars ran on the same build, one
+configuration after the other:
+
+.. code-block:: text
+
+   signoff run signoff/rmsc_eco1.toml --release   23 min 21 s
+   SIGNOFF PASS rmsc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff run signoff/rmsc_eco2.toml --release   23 min 49 s
+   SIGNOFF PASS rmsc_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each ``report.json`` gives the verdict PASS with ``release`` true. These are
+the first release bars of release 1.1, which run r3 did not apply.
