@@ -61,3 +61,4 @@ x11,a6a7530,signoff,,,,,,,,x10's layout with the patched copy remade: lock desig
 x12,fca010a,signoff,,,,,,,,power and IR of x10's layout fed at each pad's centre: 1.55% VDD and 1.23% VSS
 ci7,a6a7530,place,35.8,0.0,-2.4,,,7881.7,59650,CI run in a clean clone with an empty HOME beside the sign-off x10 and x11: the checks of ci6 and the lock design bench unit and crossing checks of release 1.2 pass in 21 min 44 s
 r4,fca010a,signoff,24.8,0.0,4.6,,0,8009.5,61516,release run of 1.2 from a clean checkout: make signoff in 120 min 13 s gave SIGNOFF PASS for rmsc (29 checks) rmsc_eco1 (30) and rmsc_eco2 (30) with every own check on the three layouts; 1.0 and 1.1 DEFs equal r1's and r3's; 1.2 DEF identical to x10's; equivalence proved; 36 of 36 new-line mutants killed; make handoff (81 files) and view-check (3.1 ps); release bars PASS for rmsc_eco1 and rmsc_eco2
+ci8,57d0622,place,35.8,0.0,-2.4,,,7881.7,59650,CI run in a clean clone with an empty HOME on the release 1.2 records: the checks of ci7 pass in 17 min 52 s
