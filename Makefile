@@ -24,18 +24,21 @@ FINAL_DIR ?= build/final
 SIGNOFF_OUT ?= build/signoff/rmsc
 SLACK_OUT ?= build/so-slack
 KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
+# a derivative level's own settings and scripts, none for rmsc
+LEVEL_SETTINGS ?=
+LEVEL_FILES ?=
 
-RUN_PNR = NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) RESULTS=$(PNR_DIR) RMSC_GRADE=$(abspath $(GRADE_FILE)) \
+RUN_PNR = LEVEL_SETTINGS=$(LEVEL_SETTINGS) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) RESULTS=$(PNR_DIR) RMSC_GRADE=$(abspath $(GRADE_FILE)) \
 	FLOW_HOOKS=$(PNR_HOOKS) $(PNR)
-RUN_LATE = NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) RESULTS=$(PNR_DIR) RMSC_GRADE=$(abspath $(GRADE_FILE)) \
+RUN_LATE = LEVEL_SETTINGS=$(LEVEL_SETTINGS) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) RESULTS=$(PNR_DIR) RMSC_GRADE=$(abspath $(GRADE_FILE)) \
 	FLOW_HOOKS=$(PNR_HOOKS) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(PNR_LATE_THREADS) FINAL_DIR=$(FINAL_DIR) $(PNR_LATE)
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/checks.tcl tools/pnr.mk $(wildcard $(PNR_HOOKS)/*.tcl) $(SDC_FILE) \
-	$(wildcard constraints/*.tcl) $(GRADE_FILE)
-FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+	$(wildcard constraints/*.tcl) $(GRADE_FILE) $(LEVEL_FILES)
+FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/macro_procs.tcl flow/pins.tcl \
 	flow/pdn.tcl flow/scan_swap.tcl flow/port_flops.tcl flow/north_pins.txt
 PLACE_INPUTS := $(PNR_DIR)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
-CTS_INPUTS := $(PNR_DIR)/placed.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/corners.tcl flow/cts.tcl
+CTS_INPUTS := $(PNR_DIR)/placed.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/corners.tcl flow/cts.tcl flow/clock_gates.tcl
 ROUTE_INPUTS := $(PNR_DIR)/cts.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/corners.tcl flow/route.tcl
 FINISH_INPUTS := $(PNR_DIR)/routed.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/corners.tcl flow/finish.tcl
 
@@ -335,3 +338,4 @@ signoff-slack: $(PNR_DIR)/final.def $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(SLACK_OUT)
 include handoff.mk
 include eco.mk
+include refs3.mk

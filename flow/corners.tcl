@@ -23,6 +23,13 @@ proc read_modes {} {
       error "constraint of mode $mode matches nothing: $line"
     }
   }
+
+  # The timer passes no edge through a clock gate whose test enable is held at 1, so a level
+  # with register gates leaves scan_en free in mode shift to time the chains through them.
+  if {[info exists ::register_gate_masters]} {
+    set_mode shift
+    unset_case_analysis [get_ports scan_en]
+  }
 }
 
 # a slow and a fast scene for each mode

@@ -62,12 +62,21 @@ foreach inst [$block getInsts] {
     $iterm disconnect
   }
 }
+
+# Size and place the register gates, where the level has them, and build the tree on the clock ports alone.
+set tree_nets {}
+if {[info exists register_gate_masters]} {
+  source $flow_dir/clock_gates.tcl
+  set register_gates [place_register_gates $register_gate_masters]
+  set tree_nets [list -clk_nets [clock_port_nets $clock_ports]]
+  puts "cts: [llength $register_gates] register clock gates sized and placed at their flops"
+}
 detailed_placement
 puts "cts: [llength $macro_clocks] SRAM clock pins taken off the tree"
 
 # build the tree
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -max_slew 48 -max_skew 30 -apply_ndr root_only
+  -max_slew 48 -max_skew 30 -apply_ndr root_only {*}$tree_nets
 
 # hang the SRAM clock pins back on their gates
 foreach pair $macro_clocks {

@@ -56,7 +56,7 @@ source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # place macros and ports
-source $flow_dir/macros.tcl
+source $flow_dir/$macro_script
 source $flow_dir/pins.tcl
 
 # cut rows around macros and add taps

@@ -16,7 +16,8 @@ set repair_allowance 0.14
 set utilization 0.52
 set aspect 1.6
 
-# macro regions, as shares of the core width
+# macro placement script and regions, as shares of the core width
+set macro_script macros.tcl
 set north_strip 10.8
 set macro_halo 2.0
 set patch_channel 14.0

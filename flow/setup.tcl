@@ -2,6 +2,11 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+
+# A derivative level names its own settings, which override those of rmsc.
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+}
 set results $::env(RESULTS)
 file mkdir $results/reports
 set_thread_count $threads
