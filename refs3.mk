@@ -1,0 +1,66 @@
+# Three-reference level rmsc_refs3
+#
+# The level's sources are release 1.2's with the patch sets of release 2.0 applied to a copy,
+# as the ECOs are. Its layout runs the stages of rmsc with its own settings and macro placement,
+# through a make of its own with the level's folders.
+
+REFS3_PATCHES := $(eco2_PATCHES) $(addprefix eco/release-2.0/,rtl.patch tb.patch fourstate.patch design.patch)
+REFS3_SRC := build/refs3/src
+REFS3_PNR := build/refs3/pnr
+REFS3_FINAL := build/refs3/final
+REFS3_SYNTH_DIR := build/refs3/synth
+REFS3_NETLIST := $(REFS3_SYNTH_DIR)/rmsc.v
+REFS3_CONFIG := signoff/rmsc_refs3.toml
+REFS3_SIGNOFF_OUT := build/signoff/rmsc_refs3
+REFS3_SETTINGS := flow/refs3_settings.tcl
+REFS3_RTL_FILES := $(patsubst rtl/%,$(REFS3_SRC)/rtl/%,$(RTL_FILES))
+REFS3_IMAGE := doc/layout_refs3.png
+
+REFS3_MAKE = $(MAKE) LEVEL_SETTINGS=$(REFS3_SETTINGS) LEVEL_FILES="$(REFS3_SETTINGS) flow/refs3_macros.tcl" \
+	PNR_DIR=$(REFS3_PNR) FINAL_DIR=$(REFS3_FINAL) SYNTH_DIR=$(REFS3_SYNTH_DIR) NUM_REFS=3 \
+	RTL_FILES="$(REFS3_RTL_FILES)" SIGNOFF_CONFIG=$(REFS3_CONFIG) SIGNOFF_OUT=$(REFS3_SIGNOFF_OUT) \
+	EARLY_OUT=build/signoff/rmsc_refs3-early EQ_DIR=build/refs3/equivalence IMAGE=$(REFS3_IMAGE)
+
+.PHONY: refs3-src refs3-synth refs3-floorplan refs3-place refs3-cts refs3-route refs3-finish refs3-gds refs3 \
+	refs3-function refs3-ci refs3-early refs3-equivalence refs3-checks refs3-image signoff-refs3
+
+# patched copy of the RTL, the testbench and the design file
+refs3-src: $(REFS3_SRC)/design.json
+
+$(REFS3_SRC)/design.json: $(wildcard $(REFS3_PATCHES)) $(RTL_FILES) $(wildcard tb/*.sv) tests/fourstate/rmsc_fourstate_tb.sv design.json
+	rm -rf $(REFS3_SRC)
+	mkdir -p $(REFS3_SRC)/tests/fourstate
+	cp -r rtl tb design.json $(REFS3_SRC)/
+	cp tests/fourstate/rmsc_fourstate_tb.sv $(REFS3_SRC)/tests/fourstate/
+	for patch in $(wildcard $(REFS3_PATCHES)); do patch -s -p1 -d $(REFS3_SRC) < $$patch || exit 1; done
+	@echo "refs3: patched copy in $(REFS3_SRC)"
+
+# synthesis and the layout stages with the level's settings
+refs3-synth: refs3-src
+	$(REFS3_MAKE) synth
+
+refs3-floorplan refs3-place refs3-cts refs3-route refs3-finish refs3-gds: refs3-%: refs3-src
+	$(REFS3_MAKE) $*
+
+refs3: refs3-gds
+
+# lock, design, bench, mutants and coverage of the patched copy
+refs3-function: refs3-src
+	signoff run $(REFS3_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/rmsc_refs3-function -j $(SIGNOFF_JOBS)
+
+# constraints of the synthesized netlist, which CI does not place
+refs3-early: refs3-synth
+	signoff run $(REFS3_CONFIG) --early $(REFS3_NETLIST) --out build/signoff/rmsc_refs3-early -j $(SIGNOFF_JOBS)
+
+# lock, design and bench of the patched copy, its synthesis and the early sign-off
+refs3-ci: refs3-src
+	signoff run $(REFS3_CONFIG) --only lock,design,bench --out build/signoff/rmsc_refs3-ci -j $(SIGNOFF_JOBS)
+	$(MAKE) refs3-early
+
+# the final netlist against the patched RTL
+refs3-equivalence: refs3-finish
+	$(REFS3_MAKE) equivalence EQ_NETLIST=$(REFS3_FINAL)/rmsc.v
+
+# layout picture of the routed DEF
+refs3-image: refs3-finish
+	$(REFS3_MAKE) image

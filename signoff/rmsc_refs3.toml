@@ -1,0 +1,16 @@
+# Sign-off of rmsc_refs3, the three-reference level of release 2.0
+
+include = ["signoff/rmsc_refs3.limits.toml", "signoff/rmsc_common.toml", "signoff/rmsc_refs3_bumps.toml"]
+design = "build/refs3/src/design.json"
+
+[files]
+synth = "build/refs3/synth/rmsc.v"
+def = "build/refs3/pnr/final.def"
+gds = "build/refs3/pnr/final.gds"
+
+# The frame's cycle count crosses into hclk as held data, loaded on the
+# done_event of the same toggle.
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.cycle_hold*"]
+reason = "cycle_hold is loaded on frame_done and held until the next frame's end, and u_regs.frame_cycles copies it only on done_event, which follows from u_cdc.u_done_sync"
