@@ -22,7 +22,7 @@ REFS3_MAKE = $(MAKE) LEVEL_SETTINGS=$(REFS3_SETTINGS) LEVEL_FILES="$(REFS3_SETTI
 	EARLY_OUT=build/signoff/rmsc_refs3-early EQ_DIR=build/refs3/equivalence IMAGE=$(REFS3_IMAGE)
 
 .PHONY: refs3-src refs3-synth refs3-floorplan refs3-place refs3-cts refs3-route refs3-finish refs3-gds refs3 \
-	refs3-function refs3-ci refs3-early refs3-equivalence refs3-checks refs3-image signoff-refs3
+	refs3-function refs3-ci refs3-early refs3-equivalence refs3-checks refs3-trunk-selftest refs3-image signoff-refs3
 
 # patched copy of the RTL, the testbench and the design file
 refs3-src: $(REFS3_SRC)/design.json
@@ -53,7 +53,7 @@ refs3-early: refs3-synth
 	signoff run $(REFS3_CONFIG) --early $(REFS3_NETLIST) --out build/signoff/rmsc_refs3-early -j $(SIGNOFF_JOBS)
 
 # lock, design and bench of the patched copy, its synthesis and the early sign-off
-refs3-ci: refs3-src
+refs3-ci: refs3-src $(GRADE_FILE)
 	signoff run $(REFS3_CONFIG) --only lock,design,bench --out build/signoff/rmsc_refs3-ci -j $(SIGNOFF_JOBS)
 	$(MAKE) refs3-early
 
@@ -64,3 +64,39 @@ refs3-equivalence: refs3-finish
 # layout picture of the routed DEF
 refs3-image: refs3-finish
 	$(REFS3_MAKE) image
+
+# the project's own checks of the layout
+refs3-checks: refs3-finish
+	status=0; \
+	python3 scripts/check_floorplan.py --def $(REFS3_PNR)/final.def --settings $(REFS3_SETTINGS) --num-refs 3 \
+		--pins flow/north_pins.txt --chains $(REFS3_PNR)/reports/scan_chains.txt || status=1; \
+	python3 scripts/trunk_layers.py $(REFS3_PNR)/routed.def || status=1; \
+	python3 scripts/utilization.py $(REFS3_PNR)/final.def || status=1; \
+	python3 scripts/scan_shift.py $(REFS3_FINAL)/rmsc.v --chains $(REFS3_PNR)/reports/scan_chains.txt \
+		--work $(REFS3_PNR)/scan --simulator "$(SCAN_SIM)" || status=1; \
+	FOURSTATE_DIR=build/refs3/fourstate FOURSTATE_RTL=$(REFS3_SRC)/rtl FOURSTATE_TB=$(REFS3_SRC)/tb \
+		FOURSTATE_BENCH=$(REFS3_SRC)/tests/fourstate/rmsc_fourstate_tb.sv bash scripts/fourstate.sh || status=1; \
+	tclsh scripts/vt_share.tcl $(REFS3_FINAL)/rmsc.v $(SLVT_MAX_PERCENT) || status=1; \
+	tclsh scripts/grade_derates.tcl $(GRADE_FILE) || status=1; \
+	python3 scripts/drop_map.py $(REFS3_SIGNOFF_OUT)/ir --def $(REFS3_PNR)/final.def \
+		--limits signoff/rmsc_refs3.limits.toml --out $(REFS3_SIGNOFF_OUT)/drop_map.png || status=1; \
+	python3 scripts/startup_cost.py $(REFS3_SIGNOFF_OUT)/report.json --config tests/cases/refs3/workload/config.hex || status=1; \
+	$(MAKE) refs3-trunk-selftest || status=1; \
+	exit $$status
+
+# The trunk check must fail on a copy with a buffer after a register clock gate.
+refs3-trunk-selftest: refs3-route
+	@mkdir -p $(REFS3_PNR)/selftest
+	python3 scripts/trunk_layers.py $(REFS3_PNR)/routed.def --damage-gate $(REFS3_PNR)/selftest/gate.def
+	@if python3 scripts/trunk_layers.py $(REFS3_PNR)/selftest/gate.def > $(REFS3_PNR)/selftest/gate.log 2>&1; \
+	then cat $(REFS3_PNR)/selftest/gate.log; echo "selftest: the trunk check passed a buffer after a clock gate"; exit 1; fi
+	@grep "^FAIL" $(REFS3_PNR)/selftest/gate.log
+	@echo "selftest: the trunk check failed the buffer after a clock gate, as it must"
+
+# the sign-off command, then the own checks, the equivalence proof and the unit checks of the count
+signoff-refs3: refs3-gds refs3-synth
+	signoff run $(REFS3_CONFIG) --out $(REFS3_SIGNOFF_OUT); status=$$?; \
+	$(MAKE) -k refs3-checks refs3-equivalence || status=1; \
+	bash tests/eco1/run_unit.sh --bits 32 --rtl $(REFS3_SRC)/rtl --work build/refs3/unit/count || status=1; \
+	bash tests/eco1/run_crossing.sh --bits 32 --rtl $(REFS3_SRC)/rtl --work build/refs3/unit/crossing || status=1; \
+	exit $$status

@@ -7,6 +7,7 @@ import sys
 from collections import defaultdict
 
 TREE_CELL = re.compile(r"^(BUF|CKINV|INV|HB)")
+GATE_CELL = re.compile(r"^ICG")
 
 
 def statements(text, section):
@@ -86,8 +87,11 @@ def wire_length(tokens, units):
     return lengths
 
 
-def trunk_nets(masters, nets, clocks):
-    """Nets from each clock port down to the inputs of the last buffer level."""
+def trunk_nets(masters, nets, clocks, gated_buffers=None):
+    """Nets from each clock port down to the inputs of the last buffer level.
+
+    The walk also passes through clock gates, so that a buffer after a gate puts the nets ahead
+    of it into the trunk. Such buffers are collected in gated_buffers."""
     driven = {}
     for name, tokens in nets.items():
         for pin in connections(tokens):
@@ -97,18 +101,29 @@ def trunk_nets(masters, nets, clocks):
         start = driven.get(("PIN", clock))
         if start is None:
             raise ValueError("no net on clock port %s" % clock)
-        queue = [start]
+        queue = [(start, False)]
+        seen = set()
         while queue:
-            name = queue.pop()
+            name, behind_gate = queue.pop()
+            if name in seen:
+                continue
+            seen.add(name)
             sinks = [pin for pin in connections(nets[name]) if pin[0] != "PIN"]
-            inputs = [pin for pin in sinks if pin[1] not in ("Y",)]
+            inputs = [pin for pin in sinks if pin[1] not in ("Y", "GCLK")]
+            for instance, pin in inputs:
+                if GATE_CELL.match(masters.get(instance, "")) and pin == "CLK":
+                    output = driven.get((instance, "GCLK"))
+                    if output is not None:
+                        queue.append((output, True))
             if not inputs or not all(TREE_CELL.match(masters.get(instance, "")) for instance, _ in inputs):
                 continue
             trunk.append(name)
             for instance, _ in inputs:
+                if behind_gate and gated_buffers is not None:
+                    gated_buffers.add(instance)
                 output = driven.get((instance, "Y"))
                 if output is not None:
-                    queue.append(output)
+                    queue.append((output, behind_gate))
     return trunk
 
 
@@ -131,6 +146,38 @@ def damage(source, target):
     print("trunk: wrote %s with %d trunk nets moved to M4 and M5" % (target, len(trunk)))
 
 
+def damage_gate(source, target):
+    """Copy a DEF with a buffer put after the first clock gate that drives flops."""
+    with open(source) as handle:
+        text = handle.read()
+    units, masters, nets = read_def(source)
+    gate = net = None
+    for name, tokens in sorted(nets.items()):
+        pins = connections(tokens)
+        drivers = [instance for instance, pin in pins if pin == "GCLK" and GATE_CELL.match(masters.get(instance, ""))]
+        if drivers and len(pins) > 2:
+            gate, net = drivers[0], name
+            break
+    if gate is None:
+        raise ValueError("no clock gate drives flops")
+    head, rest = text.split("\nCOMPONENTS ", 1)
+    count, rest = rest.split(" ;", 1)
+    place = re.search(r"-\s+%s\s+\S+\s+\+\s+\w+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)" % re.escape(gate), rest)
+    component = "\n    - gate_buffer BUFx4_ASAP7_75t_L + PLACED ( %s %s ) N ;" % (place.group(1), place.group(2))
+    text = head + "\nCOMPONENTS %d ;" % (int(count) + 1) + component + rest
+    pattern = re.compile(r"(\n\s*-\s+%s\s)(.*?);" % re.escape(net), re.S)
+    match = pattern.search(text)
+    statement = match.group(2).replace("( %s GCLK )" % gate, "( gate_buffer Y )", 1)
+    text = text[:match.start()] + match.group(1) + statement + ";" \
+        + "\n    - gate_buffer_in ( %s GCLK ) ( gate_buffer A ) + USE CLOCK ;" % gate + text[match.end():]
+    head, rest = text.split("\nNETS ", 1)
+    count, rest = rest.split(" ;", 1)
+    text = head + "\nNETS %d ;" % (int(count) + 1) + rest
+    with open(target, "w") as handle:
+        handle.write(text)
+    print("trunk: wrote %s with a buffer after gate %s on net %s" % (target, gate, net))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="routed DEF")
@@ -138,17 +185,27 @@ def main():
     parser.add_argument("--layers", default="M6,M7", help="trunk layers")
     parser.add_argument("--share", type=float, default=95.0, help="least share on the trunk layers, percent")
     parser.add_argument("--damage", metavar="OUT", help="write a copy with the trunk moved off its layers")
+    parser.add_argument("--damage-gate", metavar="OUT", help="write a copy with a buffer after a clock gate")
     args = parser.parse_args()
 
     if args.damage:
         damage(args.def_file, args.damage)
         return 0
+    if args.damage_gate:
+        damage_gate(args.def_file, args.damage_gate)
+        return 0
 
+    gated_buffers = set()
     try:
         units, masters, nets = read_def(args.def_file)
-        trunk = trunk_nets(masters, nets, args.clock or ["clk", "hclk"])
+        trunk = trunk_nets(masters, nets, args.clock or ["clk", "hclk"], gated_buffers)
     except (OSError, ValueError, IndexError, KeyError) as error:
         print("FAIL: cannot read %s: %s" % (args.def_file, error))
+        return 1
+    gates = sum(1 for master in masters.values() if GATE_CELL.match(master))
+    print("trunk: %d clock gates, %d buffers after a gate" % (gates, len(gated_buffers)))
+    if gated_buffers:
+        print("FAIL: %d tree buffers follow a clock gate, such as %s" % (len(gated_buffers), sorted(gated_buffers)[0]))
         return 1
 
     totals = defaultdict(float)
