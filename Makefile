@@ -44,7 +44,7 @@ FINISH_INPUTS := $(PNR_DIR)/routed.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/corners.
 
 FORCE:
 
-.PHONY: FORCE function startup-cost grade-derates grade-derates-selftest fourstate fourstate-selftest own-checks equivalence-placed floorplan place check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest image early ci \
+.PHONY: FORCE function ci-function startup-cost grade-derates grade-derates-selftest fourstate fourstate-selftest own-checks equivalence-placed floorplan place check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest image early ci \
 	north-pins cts route finish gds views check-trunk check-trunk-selftest check-utilization check-scan \
 	check-scan-selftest signoff signoff-slack slvt-routed slvt-routed-selftest drop-map drop-map-selftest cell-origins
 
@@ -147,11 +147,16 @@ early: $(PNR_DIR)/placed.def
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/rmsc-function -j $(SIGNOFF_JOBS)
 
+# the RTL checks, then the start-up cost from their workload run
+ci-function:
+	$(MAKE) function
+	$(MAKE) startup-cost
+
 equivalence-placed: $(PNR_DIR)/placed.v
 	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/placed.v
 
-ci: function startup-cost fourstate grade-derates grade-derates-selftest synth place check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest \
-	equivalence-placed early eco1-ci eco2-ci
+ci: ci-function fourstate grade-derates grade-derates-selftest synth place placed-def check-constraints check-constraints-selftest \
+	check-floorplan check-floorplan-selftest equivalence-placed early eco1-ci eco2-ci refs3-ci
 
 # clock tree, timing and hold repair
 cts: $(PNR_DIR)/cts.odb
@@ -325,13 +330,15 @@ own-checks: check-floorplan check-trunk check-trunk-selftest check-utilization c
 	drop-map drop-map-selftest cell-origins
 	$(MAKE) startup-cost STARTUP_REPORT=$(SIGNOFF_OUT)/report.json
 
-# release 1.0 and its ECOs, releases 1.1 and 1.2, each with the sign-off command and the own checks
+# release 1.0, its ECOs (releases 1.1 and 1.2) and the three-reference level of release 2.0, each with
+# the sign-off command and the own checks
 signoff:
 	status=0; \
 	$(MAKE) start-def || status=1; \
 	$(MAKE) signoff-rmsc || status=1; \
 	$(MAKE) signoff-eco1 || status=1; \
 	$(MAKE) signoff-eco2 || status=1; \
+	$(MAKE) signoff-refs3 || status=1; \
 	exit $$status
 
 signoff-slack: $(PNR_DIR)/final.def $(SYNTH_NETLIST)

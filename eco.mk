@@ -199,14 +199,19 @@ EQ_DIR_eco2 := build/eco2/equivalence
 
 $(foreach release,$(ECO_RELEASES),$(eval $(call eco_rules,$(release))))
 
-.PHONY: start-def signoff-rmsc
+.PHONY: start-def placed-def signoff-rmsc
 
-# the rebuilt routed DEFs of releases 1.0 and 1.1, which must match those of their release runs
-start-def: $(PNR_DIR)/final.def build/eco1/pnr/final.def
+# the rebuilt routed DEFs of releases 1.0, 1.1 and 1.2, which must match those of their release runs
+start-def: $(PNR_DIR)/final.def build/eco1/pnr/final.def build/eco2/pnr/final.def
 	status=0; \
 	python3 scripts/start_def.py $(PNR_DIR)/final.def --record runs/rebuild_1.0.txt --commit 77825f1 || status=1; \
 	python3 scripts/start_def.py build/eco1/pnr/final.def --record runs/rebuild_1.1.txt --commit $(eco1_DEF_COMMIT) || status=1; \
+	python3 scripts/start_def.py build/eco2/pnr/final.def --record runs/rebuild_1.2.txt --commit fca010a || status=1; \
 	exit $$status
+
+# the placed DEF of release 1.0, which CI rebuilds, against that of the release run of 1.2
+placed-def: $(PNR_DIR)/placed.def
+	python3 scripts/start_def.py $(PNR_DIR)/placed.def --record runs/placed_1.0.txt --commit fca010a
 
 # release 1.0 with the sign-off command and the own checks
 signoff-rmsc: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(SYNTH_NETLIST)

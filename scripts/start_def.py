@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Routed DEF rebuilt here against the one built from a release commit."""
+"""DEF rebuilt here against the one built from a release commit."""
 import argparse
 import hashlib
 import sys
@@ -7,7 +7,7 @@ import sys
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_file", help="routed DEF rebuilt from this checkout")
+    parser.add_argument("def_file", help="DEF rebuilt from this checkout")
     parser.add_argument("--record", required=True, help="recorded MD5 sums, one commit a line")
     parser.add_argument("--commit", default="77825f1", help="commit of the release")
     args = parser.parse_args()
