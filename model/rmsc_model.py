@@ -31,6 +31,7 @@ class FrameConfig:
     refs_valid: tuple = (0, 0)
     conf_threshold: int = 0x80
     ghost_threshold: int = 0x10
+    num_refs: int = NUM_REFS
 
     @property
     def width(self):
@@ -53,7 +54,8 @@ class FrameConfig:
         return 4 * self.rows * self.cols
 
     def refs(self, camera):
-        return min(self.refs_valid[camera], NUM_REFS)
+        # Take the two bits of the register field, so that 7 counts as 3
+        return min(self.refs_valid[camera] & 3, self.num_refs)
 
 
 @dataclass
@@ -231,7 +233,8 @@ def clamp_centre(px, py, xp, yp, config):
 
 class VectorRowBuffer:
 
-    def __init__(self):
+    def __init__(self, num_refs=NUM_REFS):
+        self.num_refs = num_refs
         self.words = {}
 
     def write(self, camera, col, results):
@@ -244,7 +247,7 @@ class VectorRowBuffer:
     def read(self, camera, col):
         word = self.words[ROW_BUFFER_STRIDE * camera + col]
         entries = []
-        for i in range(NUM_REFS):
+        for i in range(self.num_refs):
             entry = (word >> (18 * i)) & 0x3FFFF
             entries.append(Result(to_signed(entry, 5), to_signed(entry >> 5, 5), None, entry >> 10))
         return entries
@@ -392,7 +395,7 @@ def pack_vector(result):
 def run_frame(config, cur, refs, planes):
     """cur[k], refs[k][i] and planes[k][i] are 2-D arrays of camera k and reference i."""
     outputs = FrameOutputs()
-    row_buffer = VectorRowBuffer()
+    row_buffer = VectorRowBuffer(config.num_refs)
     last_index = config.blocks - 1
     left = None
 
@@ -414,7 +417,7 @@ def run_frame(config, cur, refs, planes):
         centres = []
         results = []
         blend_weights = []
-        for i in range(NUM_REFS):
+        for i in range(config.num_refs):
             if i >= refs_valid:
                 centres.append(None)
                 results.append(ZERO_RESULT)
@@ -477,26 +480,34 @@ def write_hex(path, values, digits, title):
             handle.write("%0*x\n" % (digits, value))
 
 
-def read_case(folder):
+def read_case(folder, num_refs=NUM_REFS):
     config_words = read_hex(os.path.join(folder, "config.hex"))
     cols, rows, refs0, refs1, conf_threshold, ghost_threshold = config_words[:6]
-    config = FrameConfig(cols, rows, (refs0, refs1), conf_threshold, ghost_threshold)
+    config = FrameConfig(cols, rows, (refs0, refs1), conf_threshold, ghost_threshold, num_refs)
     height = config.height
     width = config.width
 
     cur = np.array(read_hex(os.path.join(folder, "cur.hex")), dtype=np.int64)
     cur = cur.reshape(2, height, width)
+
+    # Refuse a case written for another reference count
     refs = np.array(read_hex(os.path.join(folder, "ref.hex")), dtype=np.int64)
-    refs = refs.reshape(2, NUM_REFS, height, width)
+    if refs.size != 2 * num_refs * height * width:
+        raise ValueError("ref.hex holds %d frames, not the %d of %d references per camera"
+                         % (refs.size // (height * width), 2 * num_refs, num_refs))
+    refs = refs.reshape(2, num_refs, height, width)
     planes = np.array(read_hex(os.path.join(folder, "plane.hex")), dtype=np.int64)
-    planes = planes.reshape(2, NUM_REFS, height // 2, width // 2)
+    planes = planes.reshape(2, num_refs, height // 2, width // 2)
 
     expected = {name: read_hex(os.path.join(folder, "exp_%s.hex" % name)) for name in CASE_WIDTHS}
     return config, config_words, cur, refs, planes, expected
 
 
-def check_case(folder):
-    config, config_words, cur, refs, planes, expected = read_case(folder)
+def check_case(folder, num_refs=NUM_REFS):
+    try:
+        config, config_words, cur, refs, planes, expected = read_case(folder, num_refs)
+    except ValueError as problem:
+        return [str(problem)]
     outputs = run_frame(config, cur, refs, planes)
     problems = []
 
@@ -508,7 +519,7 @@ def check_case(folder):
 
     # Compare the planes with the reference frames
     for k in range(2):
-        for i in range(NUM_REFS):
+        for i in range(num_refs):
             if not np.array_equal(planes[k][i], white_plane(refs[k][i])):
                 problems.append("plane of camera %d reference %d is not the white plane of ref" % (k, i))
 
@@ -545,8 +556,8 @@ def textured_frame(config, seed):
 
 def static_outputs(config, cur, ref):
     cur_pair = np.array([cur, cur])
-    ref_set = np.array([[ref, ref], [ref, ref]])
-    planes = np.array([[white_plane(ref)] * NUM_REFS] * 2)
+    ref_set = np.array([[ref] * config.num_refs] * 2)
+    planes = np.array([[white_plane(ref)] * config.num_refs] * 2)
     return run_frame(config, cur_pair, ref_set, planes)
 
 
@@ -567,8 +578,8 @@ def check_site_counts(table=SITE_TABLE, recip=RECIP):
     return problems
 
 
-def check_static_frame(cur=None, ref=None):
-    config = FrameConfig(3, 3, (2, 2))
+def check_static_frame(cur=None, ref=None, num_refs=NUM_REFS):
+    config = FrameConfig(3, 3, (num_refs, num_refs), num_refs=num_refs)
     if cur is None:
         cur = textured_frame(config, 1)
     if ref is None:
@@ -621,8 +632,8 @@ def check_candidates(clamp_function=clamp_centre):
     return problems
 
 
-def check_flat_frame(cur=None, ref=None):
-    config = FrameConfig(3, 2, (2, 2))
+def check_flat_frame(cur=None, ref=None, num_refs=NUM_REFS):
+    config = FrameConfig(3, 2, (num_refs, num_refs), num_refs=num_refs)
     if cur is None:
         cur = np.full((config.height, config.width), 2000, dtype=np.int64)
     if ref is None:
@@ -637,17 +648,17 @@ def check_flat_frame(cur=None, ref=None):
 
 
 SELF_CHECKS = (
-    ("site counts and RECIP", check_site_counts),
-    ("static textured frame", check_static_frame),
-    ("candidates and masks", check_candidates),
-    ("flat frame", check_flat_frame),
+    ("site counts and RECIP", check_site_counts, False),
+    ("static textured frame", check_static_frame, True),
+    ("candidates and masks", check_candidates, False),
+    ("flat frame", check_flat_frame, True),
 )
 
 
-def run_self_checks(checks=SELF_CHECKS):
+def run_self_checks(checks=SELF_CHECKS, num_refs=NUM_REFS):
     failed = 0
-    for name, check in checks:
-        problems = check()
+    for name, check, runs_frame in checks:
+        problems = check(num_refs=num_refs) if runs_frame else check()
         if problems:
             failed += 1
             print("selftest %s: FAILED" % name)
@@ -664,13 +675,16 @@ def main():
     parser.add_argument("--selftest", action="store_true", help="run the self-checks")
     parser.add_argument("--check", nargs="+", metavar="FOLDER",
                         help="recompute the expected files of a case, or of every case in a folder")
+    parser.add_argument("--refs", type=int, default=NUM_REFS, choices=(2, 3),
+                        help="NUM_REFS of the design, %d by default" % NUM_REFS)
     args = parser.parse_args()
     if not args.selftest and not args.check:
         parser.error("give --selftest or --check")
 
     passed = True
     if args.selftest:
-        passed = run_self_checks()
+        print("self-checks with %d references" % args.refs)
+        passed = run_self_checks(num_refs=args.refs)
 
     # Take a folder of cases as every case in it
     folders = []
@@ -687,7 +701,7 @@ def main():
 
     failed = 0
     for folder in folders:
-        problems = check_case(folder)
+        problems = check_case(folder, args.refs)
         print("case %s: %s" % (os.path.basename(os.path.normpath(folder)), "FAILED" if problems else "ok"))
         for problem in problems:
             print("  " + problem)
