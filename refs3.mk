@@ -75,7 +75,8 @@ refs3-checks: refs3-finish
 	python3 scripts/scan_shift.py $(REFS3_FINAL)/rmsc.v --chains $(REFS3_PNR)/reports/scan_chains.txt \
 		--work $(REFS3_PNR)/scan --simulator "$(SCAN_SIM)" || status=1; \
 	FOURSTATE_DIR=build/refs3/fourstate FOURSTATE_RTL=$(REFS3_SRC)/rtl FOURSTATE_TB=$(REFS3_SRC)/tb \
-		FOURSTATE_BENCH=$(REFS3_SRC)/tests/fourstate/rmsc_fourstate_tb.sv bash scripts/fourstate.sh || status=1; \
+		FOURSTATE_BENCH=$(REFS3_SRC)/tests/fourstate/rmsc_fourstate_tb.sv FOURSTATE_CASES=tests/cases/refs3 \
+		FOURSTATE_DEFINES=+define+TB_NUM_REFS=3 bash scripts/fourstate.sh || status=1; \
 	tclsh scripts/vt_share.tcl $(REFS3_FINAL)/rmsc.v $(SLVT_MAX_PERCENT) || status=1; \
 	tclsh scripts/grade_derates.tcl $(GRADE_FILE) || status=1; \
 	python3 scripts/drop_map.py $(REFS3_SIGNOFF_OUT)/ir --def $(REFS3_PNR)/final.def \
@@ -100,3 +101,15 @@ signoff-refs3: refs3-gds refs3-synth
 	bash tests/eco1/run_unit.sh --bits 32 --rtl $(REFS3_SRC)/rtl --work build/refs3/unit/count || status=1; \
 	bash tests/eco1/run_crossing.sh --bits 32 --rtl $(REFS3_SRC)/rtl --work build/refs3/unit/crossing || status=1; \
 	exit $$status
+
+# hand-off of the three-reference level and the check of its timing views, after make signoff
+.PHONY: handoff-2.0 view-check-2.0
+
+REFS3_HANDOFF = HANDOFF_PNR=$(REFS3_PNR) HANDOFF_FINAL=$(REFS3_FINAL) HANDOFF_SIGNOFF=$(REFS3_SIGNOFF_OUT) \
+	HANDOFF_DIR=build/handoff-2.0
+
+handoff-2.0:
+	$(MAKE) handoff $(REFS3_HANDOFF)
+
+view-check-2.0:
+	$(MAKE) view-check $(REFS3_HANDOFF)

@@ -85,6 +85,7 @@ run_reset_bench() {
 bench=$(realpath -m "${FOURSTATE_BENCH:-$repo/tests/fourstate/rmsc_fourstate_tb.sv}")
 rtl_dir=$(realpath -m "${FOURSTATE_RTL:-$repo/rtl}")
 tb_dir=$(realpath -m "${FOURSTATE_TB:-$repo/tb}")
+cases_dir=$(realpath -m "${FOURSTATE_CASES:-$repo/tests/cases}")
 
 if [ "$selftest" -eq 0 ]; then
   write_list "$out/reset.f" "$rtl_dir" "$bench"
@@ -101,12 +102,13 @@ if [ "$selftest" -eq 0 ]; then
   done
 
   # run the top testbench with X outside the frame
-  write_list "$out/bench.f" "$rtl_dir" "$tb_dir"/ahb_checker.sv "$tb_dir"/ahb_master.sv \
+  # A level with another reference count names its bench define, such as +define+TB_NUM_REFS=3.
+  write_list "$out/bench.f" "$rtl_dir" ${FOURSTATE_DEFINES:-} "$tb_dir"/ahb_checker.sv "$tb_dir"/ahb_master.sv \
     "$tb_dir"/rmsc_dma.sv "$tb_dir"/rmsc_tb.sv
   log=$out/edges_junk_x.log
   echo "fourstate: running +test=edges +junk=x, log $log"
   tools/fourstate.sh "$log" rmsc_tb "$out/bench.f" +test=edges +junk=x +period_ns=0.909 \
-    +cases="$repo/tests/cases"
+    +cases="$cases_dir"
   status=$?
   grep "ERROR:" "$log" 2> /dev/null | head -n 20 | sed 's/^/  /'
   if [ "$status" -eq 0 ] && grep -q "^samples outside the frame: x" "$log" && grep -q "^BENCH PASS" "$log" &&

@@ -49,7 +49,7 @@
    ],
    "inc": [],
    "clocks": [
-@@ -51,10 +51,10 @@
+@@ -51,14 +51,17 @@
    "bench": {
      "top": "rmsc_tb",
      "files": [
@@ -63,4 +63,28 @@
 +      "build/refs3/src/tb/rmsc_tb.sv"
      ],
      "inc": [],
++    "defines": {
++      "TB_NUM_REFS": 3
++    },
      "data": [
+-      "tests/cases"
++      "tests/cases/refs3"
+     ],
+     "seconds": 40,
+     "plusargs": [
+@@ -68,12 +71,12 @@
+       "+test=stalls +seed=3",
+       "+test=edges +junk=0",
+       "+test=edges +junk=1",
+-      "+test=refs",
++      "+test=refs +mixes",
+       "+test=cases",
+       "+test=latency",
+       "+test=ahb",
+-      "+test=resets",
+-      "+test=config"
++      "+test=resets +alone",
++      "+test=config +sweep"
+     ]
+   },
+   "spec": "doc/spec.rst",
