@@ -355,3 +355,102 @@ planned change. Its findings F1 to F8 follow. The checks named here are in
      - note
      - None in the RTL: the register loads whole.
      - Top-level testbench: the poll follows a frame with a preloaded count.
+
+Release 2.0
+-----------
+
+Release 2.0 adds ``rmsc_refs3``, the same RTL with three references and with
+register clock gating, on an outline of its own. The plan of the derivative
+was reviewed by a review that had only the requirements and the plan, which
+found D1 to D3, and the plan was fixed for each. Before the patch was written,
+the derivative was reviewed again by a review that had no part in it and read
+the requirements, the specification and the plan. It worked a steady stream
+with three references, REFS_VALID mixes, each reset alone with gated
+registers, scan through the gates, gate enable and hold timing, the beats of
+every stream, the memory words, the outline, the pins, the IR drop and the
+hold cells, and found R3-1 to R3-3. Test names are the testbench runs of
+``tests/bench.rst`` and the checks of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - About 900 register gates, one of them in front of the 128 Bayer port
+       flops (about 85 fF), need buffers after the gate to meet 60 ps. The
+       requirements measure the trunk from the root to the last buffer
+       level, which then lies after the gate, so 2 to 6 mm of low-layer
+       clock wire join a trunk of about 3 mm, while a measurement that stops
+       at the gates still passes.
+     - moderate
+     - The trunk is measured through the gates to the last buffer level.
+       No gate drives more than 32 flops, each gate is sized for its flops
+       and placed at their centre, and the tree is built on the clock ports
+       alone, so no buffer follows a gate.
+     - The trunk check on the routed ``rmsc_refs3`` reports the buffers
+       after a gate (0), and its self-test, which puts one buffer after a
+       register gate, fails.
+   * - D2
+     - A reset in every gate's enable reloads the START shadow set, which
+       has no reset, from the configuration registers on each ``hclk`` edge
+       of ``hresetn``. A core that reaches its frame end in the 1.8 to 2.7
+       ns before the synchronized ``hresetn`` clears its end of the
+       handshake copies a changing bus and runs a frame that was never
+       started.
+     - moderate
+     - Only gates in front of registers that a reset clears take that reset
+       into their enable. The shadow set keeps its load enable alone.
+     - Top-level testbench of ``rmsc_refs3``: START pending during a frame,
+       ``hresetn`` swept across the frame end in ``hclk`` phase steps, the
+       next frame checked against the model.
+   * - D3
+     - One floorplan script for 10 and 14 macros edits the file that
+       rebuilds release 1.0, and a moved DEF lets the ECOs of 1.1 and 1.2
+       run on a database that was never signed off.
+     - minor
+     - The derivative has its own settings and macro placement script. The
+       stages of ``rmsc`` read them only when a level names them, and the
+       macro procedures are shared.
+     - ``make signoff`` compares the final DEFs of 1.0, 1.1 and 1.2 with
+       their release checksums, and CI compares the placed DEF of 1.0 with
+       that of run r4.
+   * - R3-1
+     - The DMA must return a block's last patch beat within 512 cycles of
+       its first request, and three patches of 40 beats take 120 beats. A
+       DMA with a first-beat latency of 420 cycles lands the last beat at
+       499 cycles with two references and at 539 with three, so the fill
+       waits and the rate falls to 6/(4 + 539/256) = 0.983 of nominal. The
+       row start (3 x 80 ``refw`` beats, 480 cycles) and the latency at
+       which the 10% allowance is used up (649 cycles) also change.
+     - moderate
+     - No change to the hardware. The specification and the integration
+       notes give the DMA requirement at three references as a first patch
+       beat within 393 cycles of the request, with gap-free beats, beside
+       the 512-cycle rule, and give the row start and the break-even
+       latency at three references.
+     - Run ``latency`` of ``rmsc_refs3``: the workload with a patch latency
+       of 360 cycles (last beat 491 cycles after the first request)
+       measures 256 cycles a block, and one of 400 cycles (531, beyond the
+       bound) measures 260, as the rate formula allows.
+   * - R3-2
+     - The plan's data-flow section still gives a die of about 221 x 138 um
+       at three references, whose core would be filled to 60 to 64% and
+       would leave 39 um of rows under the tall macros.
+     - minor
+     - The specification derives the outline from the first synthesis and
+       the growth of ``rmsc`` and gives only that figure.
+     - The floorplan check of ``rmsc_refs3`` (utilization, ratio, long edge
+       north) and the sign-off's utilization and outline figures.
+   * - R3-3
+     - "Every limit of ``rmsc``" includes its locked outline, on whose core
+       the derivative would reach 64 to 67% utilization.
+     - minor
+     - The limits of ``rmsc_refs3`` are those of ``rmsc`` except the cell
+       ceiling and the outline, which joins them at the derivative's RTL
+       freeze.
+     - ``signoff lock`` and the lock check of ``rmsc_refs3``.

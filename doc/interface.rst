@@ -3,7 +3,9 @@ Mudstone-RMSC interface
 
 This document gives every port and register of ``rmsc`` as seen from outside,
 and the outcome wherever two requests can meet on one address or resource. The
-function behind the ports is in ``doc/spec.rst``.
+function behind the ports is in ``doc/spec.rst``. The three-reference level
+``rmsc_refs3`` of release 2.0 has the same ports, pin order, registers and
+outcomes, with the differences given at the end of this document.
 
 Ports
 -----
@@ -147,7 +149,8 @@ Unlisted bits read 0. ``irq`` is 1 while any bit of INT_STATUS and INT_ENABLE
 is set in both.
 
 - BUSY is 1 from the core's acceptance of a START until the end of the frame,
-  as seen in the ``hclk`` domain.
+  as seen in the ``hclk`` domain. ``hresetn`` clears it, and it stays 0 while
+  the core finishes a frame that it accepted before the reset.
 - CORE_RESET is 1 while ``rst_n`` is asserted, as seen through the ``hclk``
   copy of it.
 - FRAME_SIZE values outside the ranges of the specification give an undefined
@@ -244,3 +247,28 @@ bayer     the resample, once the packer's FIFO of four beats is full
 wpl       the load stage, once the white packer's FIFO of eight rows is full
 vec       the search, once the vector packer's FIFO of two blocks is full
 ========  ====================================================================================
+
+Three references
+----------------
+
+``rmsc_refs3`` is ``rmsc`` with ``NUM_REFS`` = 3. Every port, budget and
+register above holds for it, with these differences:
+
+=====================  ==========================================================================
+item                   ``rmsc_refs3``
+=====================  ==========================================================================
+ID                     reads 0x524D0023: NUM_REFS 3, REVISION 2
+REFS_VALID             each camera's field still has two bits, so it holds 0 to 3; bits written
+                       above a field are dropped, and no value above ``NUM_REFS`` can be held
+``preq_data``          up to three requests per block, one per valid reference, in reference order
+``vec_data``           three beats per block, one per reference, in reference order
+``patch_data``         up to three patches of 40 beats per block, in request order
+``refw_data``          16 beats per valid reference per block, in reference order
+=====================  ==========================================================================
+
+The DMA must still return the last beat of a block's last patch within 512
+cycles of the acceptance of the block's first request. Three patches take 120
+beats, so with gap-free beats the first beat must come within 393 cycles of
+that request (433 with two references). A DMA that is slower than that lowers
+the rate as the specification states.
+
