@@ -13,7 +13,7 @@ REFS3_NETLIST := $(REFS3_SYNTH_DIR)/rmsc.v
 REFS3_CONFIG := signoff/rmsc_refs3.toml
 REFS3_SIGNOFF_OUT := build/signoff/rmsc_refs3
 REFS3_SETTINGS := flow/refs3_settings.tcl
-REFS3_RTL_FILES := $(patsubst rtl/%,$(REFS3_SRC)/rtl/%,$(RTL_FILES))
+REFS3_RTL_FILES := $(sort $(patsubst rtl/%,$(REFS3_SRC)/rtl/%,$(RTL_FILES)) $(REFS3_SRC)/rtl/rmsc_gated_register.v)
 REFS3_IMAGE := doc/layout_refs3.png
 
 REFS3_MAKE = $(MAKE) LEVEL_SETTINGS=$(REFS3_SETTINGS) LEVEL_FILES="$(REFS3_SETTINGS) flow/refs3_macros.tcl" \

@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import json
 import os
 import shutil
 import subprocess
@@ -75,10 +76,24 @@ def make_rtl(folder, mutant, source):
     return rtl
 
 
-def build_bench(rtl, folder, bench):
+def read_design(path):
+    """Runs and bench defines of a level's design file, the runs named in the order of RUNS."""
+    with open(path) as handle:
+        bench = json.load(handle)["bench"]
+    plusargs = bench["plusargs"]
+    if len(plusargs) != len(RUNS):
+        raise ValueError(f"{path} has {len(plusargs)} runs, not {len(RUNS)}")
+    for name, line in zip(list(RUNS), plusargs):
+        if line.split()[0] != RUNS[name].split()[0]:
+            raise ValueError(f"{path}: run {line} stands where {RUNS[name]} is expected")
+        RUNS[name] = line
+    return [f"+define+{key}={value}" for key, value in bench.get("defines", {}).items()]
+
+
+def build_bench(rtl, folder, bench, defines):
     objects = os.path.join(folder, "obj")
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-j", "1", "--top-module", "rmsc_tb",
-               "--Mdir", objects, "-o", "simv"]
+               "--Mdir", objects, "-o", "simv"] + defines
     command += sorted(os.path.join(rtl, name) for name in os.listdir(rtl) if name.endswith(".v"))
     command += sorted(os.path.join(ROOT, "macros", name) for name in os.listdir(os.path.join(ROOT, "macros"))
                       if name.endswith(".v"))
@@ -128,7 +143,7 @@ def check(mutant, runs, args):
                                                                 "--seeds", "20", *width):
         failed.append("crossing")
     if bench_runs and not failed:
-        simv = build_bench(rtl, folder, args.tb)
+        simv = build_bench(rtl, folder, args.tb, args.defines)
         if simv is None:
             say(f"{name}: bench build failed, see {folder}/build.log")
             return name, None, ["build"]
@@ -152,7 +167,9 @@ def main():
     parser.add_argument("--only", nargs="*", help="names of the mutants to check")
     parser.add_argument("--bits", type=int, choices=(24, 32), help="width of the cycle count for the unit and "
                         "crossing checks (default: their own, 24)")
+    parser.add_argument("--design", help="design file whose bench runs and defines replace those of rmsc")
     args = parser.parse_args()
+    args.defines = read_design(args.design) if args.design else []
 
     args.rtl = os.path.abspath(args.rtl)
     args.tb = os.path.abspath(args.tb)

@@ -1,6 +1,6 @@
 --- old/design.json
 +++ new/design.json
-@@ -1,27 +1,27 @@
+@@ -1,27 +1,28 @@
  {
    "top": "rmsc",
    "files": [
@@ -30,6 +30,7 @@
 +    "build/refs3/src/rtl/rmsc_cdc.v",
 +    "build/refs3/src/rtl/rmsc_clock_gate.v",
 +    "build/refs3/src/rtl/rmsc_fill.v",
++    "build/refs3/src/rtl/rmsc_gated_register.v",
 +    "build/refs3/src/rtl/rmsc_matcher.v",
 +    "build/refs3/src/rtl/rmsc_patch_loader.v",
 +    "build/refs3/src/rtl/rmsc_patch_request.v",
@@ -49,7 +50,7 @@
    ],
    "inc": [],
    "clocks": [
-@@ -51,14 +51,17 @@
+@@ -51,14 +52,17 @@
    "bench": {
      "top": "rmsc_tb",
      "files": [
@@ -72,7 +73,7 @@
      ],
      "seconds": 40,
      "plusargs": [
-@@ -68,12 +71,12 @@
+@@ -68,12 +72,12 @@
        "+test=stalls +seed=3",
        "+test=edges +junk=0",
        "+test=edges +junk=1",
