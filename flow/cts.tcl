@@ -67,7 +67,10 @@ foreach inst [$block getInsts] {
 set tree_nets {}
 if {[info exists register_gate_masters]} {
   source $flow_dir/clock_gates.tcl
+  set clones [split_register_gates $register_gate_span]
   set register_gates [place_register_gates $register_gate_masters]
+  global_connect
+  puts "cts: $clones register clock gates cloned for flops more than $register_gate_span um apart"
   set tree_nets [list -clk_nets [clock_port_nets $clock_ports]]
   puts "cts: [llength $register_gates] register clock gates sized and placed at their flops"
 }

@@ -7,8 +7,8 @@ set num_refs 3
 set macro_script refs3_macros.tcl
 
 # floorplan size
-set die_width 240.000
-set die_height 150.000
+set die_width 242.784
+set die_height 151.740
 
 # macro regions, as shares of the core width
 set tile_region {0.00 0.08}
@@ -23,7 +23,9 @@ set patch_orients {MY R0 MY}
 set north_groups {tile {0.00 0.13} search {0.13 0.57} patch {0.57 0.78} out {0.78 1.00}}
 
 # placement
-set place_density 0.60
+set place_density 0.45
 
-# Register clock gates, largest flop count for each gate. The tree stops at the gates.
-set register_gate_masters {8 ICGx2_ASAP7_75t_L 16 ICGx3_ASAP7_75t_L 24 ICGx4_ASAP7_75t_L 32 ICGx5_ASAP7_75t_L}
+# Register clock gates: largest flop count for each gate, and the widest span of a gate's flops,
+# beyond which the gate is cloned. The tree stops at the gates.
+set register_gate_masters {8 ICGx4_ASAP7_75t_L 16 ICGx5_ASAP7_75t_L 32 ICGx8DC_ASAP7_75t_L}
+set register_gate_span 30

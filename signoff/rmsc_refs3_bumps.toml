@@ -1,7 +1,7 @@
 # IR feed points: the SoC bump array over the block (one bump per rail every
 # 50 um, the M9 straps under each 16 um pad), as the integration notes state
 [power]
-# written by scripts/bump_sources.py from the routed DEF (240.000 x 150.000 um die)
+# written by scripts/bump_sources.py from the routed DEF (242.784 x 151.740 um die)
 # VDD: 15 bumps, 288 points tiling the straps under the 16 um pads
 sources.VDD = [["M9", 30.660, 18.000], ["M9", 30.660, 20.000], ["M9", 30.660, 22.000], ["M9", 30.660, 24.000], ["M9", 30.660, 26.000], ["M9", 30.660, 28.000], ["M9", 30.660, 30.000], ["M9", 30.660, 32.000], ["M9", 24.660, 18.000], ["M9", 24.660, 20.000], ["M9", 24.660, 22.000], ["M9", 24.660, 24.000], ["M9", 24.660, 26.000], ["M9", 24.660, 28.000], ["M9", 24.660, 30.000], ["M9", 24.660, 32.000], ["M9", 18.660, 18.000], ["M9", 18.660, 20.000], ["M9", 18.660, 22.000], ["M9", 18.660, 24.000], ["M9", 18.660, 26.000], ["M9", 18.660, 28.000], ["M9", 18.660, 30.000], ["M9", 18.660, 32.000], ["M9", 78.660, 18.000], ["M9", 78.660, 20.000], ["M9", 78.660, 22.000], ["M9", 78.660, 24.000], ["M9", 78.660, 26.000], ["M9", 78.660, 28.000], ["M9", 78.660, 30.000], ["M9", 78.660, 32.000], ["M9", 72.660, 18.000], ["M9", 72.660, 20.000], ["M9", 72.660, 22.000], ["M9", 72.660, 24.000], ["M9", 72.660, 26.000], ["M9", 72.660, 28.000], ["M9", 72.660, 30.000], ["M9", 72.660, 32.000], ["M9", 126.660, 18.000], ["M9", 126.660, 20.000], ["M9", 126.660, 22.000], ["M9", 126.660, 24.000], ["M9", 126.660, 26.000], ["M9", 126.660, 28.000], ["M9", 126.660, 30.000], ["M9", 126.660, 32.000], ["M9", 120.660, 18.000], ["M9", 120.660, 20.000], ["M9", 120.660, 22.000], ["M9", 120.660, 24.000], ["M9", 120.660, 26.000], ["M9", 120.660, 28.000], ["M9", 120.660, 30.000], ["M9", 120.660, 32.000], ["M9", 180.660, 18.000], ["M9", 180.660, 20.000], ["M9", 180.660, 22.000], ["M9", 180.660, 24.000], ["M9", 180.660, 26.000], ["M9", 180.660, 28.000], ["M9", 180.660, 30.000], ["M9", 180.660, 32.000], ["M9", 174.660, 18.000], ["M9", 174.660, 20.000], ["M9", 174.660, 22.000], ["M9", 174.660, 24.000], ["M9", 174.660, 26.000], ["M9", 174.660, 28.000], ["M9", 174.660, 30.000], ["M9", 174.660, 32.000], ["M9", 168.660, 18.000], ["M9", 168.660, 20.000], ["M9", 168.660, 22.000], ["M9", 168.660, 24.000], ["M9", 168.660, 26.000], ["M9", 168.660, 28.000], ["M9", 168.660, 30.000], ["M9", 168.660, 32.000], ["M9", 228.660, 18.000], ["M9", 228.660, 20.000], ["M9", 228.660, 22.000], ["M9", 228.660, 24.000], ["M9", 228.660, 26.000], ["M9", 228.660, 28.000], ["M9", 228.660, 30.000], ["M9", 228.660, 32.000], ["M9", 222.660, 18.000], ["M9", 222.660, 20.000], ["M9", 222.660, 22.000], ["M9", 222.660, 24.000], ["M9", 222.660, 26.000], ["M9", 222.660, 28.000], ["M9", 222.660, 30.000], ["M9", 222.660, 32.000], ["M9", 30.660, 68.000], ["M9", 30.660, 70.000], ["M9", 30.660, 72.000], ["M9", 30.660, 74.000], ["M9", 30.660, 76.000], ["M9", 30.660, 78.000], ["M9", 30.660, 80.000], ["M9", 30.660, 82.000], ["M9", 24.660, 68.000], ["M9", 24.660, 70.000], ["M9", 24.660, 72.000], ["M9", 24.660, 74.000], ["M9", 24.660, 76.000], ["M9", 24.660, 78.000], ["M9", 24.660, 80.000], ["M9", 24.660, 82.000], ["M9", 18.660, 68.000], ["M9", 18.660, 70.000], ["M9", 18.660, 72.000], ["M9", 18.660, 74.000], ["M9", 18.660, 76.000], ["M9", 18.660, 78.000], ["M9", 18.660, 80.000], ["M9", 18.660, 82.000], ["M9", 78.660, 68.000], ["M9", 78.660, 70.000], ["M9", 78.660, 72.000], ["M9", 78.660, 74.000], ["M9", 78.660, 76.000], ["M9", 78.660, 78.000], ["M9", 78.660, 80.000], ["M9", 78.660, 82.000], ["M9", 72.660, 68.000], ["M9", 72.660, 70.000], ["M9", 72.660, 72.000], ["M9", 72.660, 74.000], ["M9", 72.660, 76.000], ["M9", 72.660, 78.000], ["M9", 72.660, 80.000], ["M9", 72.660, 82.000], ["M9", 126.660, 68.000], ["M9", 126.660, 70.000], ["M9", 126.660, 72.000], ["M9", 126.660, 74.000], ["M9", 126.660, 76.000], ["M9", 126.660, 78.000], ["M9", 126.660, 80.000], ["M9", 126.660, 82.000], ["M9", 120.660, 68.000], ["M9", 120.660, 70.000], ["M9", 120.660, 72.000], ["M9", 120.660, 74.000], ["M9", 120.660, 76.000], ["M9", 120.660, 78.000], ["M9", 120.660, 80.000], ["M9", 120.660, 82.000], ["M9", 180.660, 68.000], ["M9", 180.660, 70.000], ["M9", 180.660, 72.000], ["M9", 180.660, 74.000], ["M9", 180.660, 76.000], ["M9", 180.660, 78.000], ["M9", 180.660, 80.000], ["M9", 180.660, 82.000], ["M9", 174.660, 68.000], ["M9", 174.660, 70.000], ["M9", 174.660, 72.000], ["M9", 174.660, 74.000], ["M9", 174.660, 76.000], ["M9", 174.660, 78.000], ["M9", 174.660, 80.000], ["M9", 174.660, 82.000], ["M9", 168.660, 68.000], ["M9", 168.660, 70.000], ["M9", 168.660, 72.000], ["M9", 168.660, 74.000], ["M9", 168.660, 76.000], ["M9", 168.660, 78.000], ["M9", 168.660, 80.000], ["M9", 168.660, 82.000], ["M9", 228.660, 68.000], ["M9", 228.660, 70.000], ["M9", 228.660, 72.000], ["M9", 228.660, 74.000], ["M9", 228.660, 76.000], ["M9", 228.660, 78.000], ["M9", 228.660, 80.000], ["M9", 228.660, 82.000], ["M9", 222.660, 68.000], ["M9", 222.660, 70.000], ["M9", 222.660, 72.000], ["M9", 222.660, 74.000], ["M9", 222.660, 76.000], ["M9", 222.660, 78.000], ["M9", 222.660, 80.000], ["M9", 222.660, 82.000], ["M9", 30.660, 118.000], ["M9", 30.660, 120.000], ["M9", 30.660, 122.000], ["M9", 30.660, 124.000], ["M9", 30.660, 126.000], ["M9", 30.660, 128.000], ["M9", 30.660, 130.000], ["M9", 30.660, 132.000], ["M9", 24.660, 118.000], ["M9", 24.660, 120.000], ["M9", 24.660, 122.000], ["M9", 24.660, 124.000], ["M9", 24.660, 126.000], ["M9", 24.660, 128.000], ["M9", 24.660, 130.000], ["M9", 24.660, 132.000], ["M9", 18.660, 118.000], ["M9", 18.660, 120.000], ["M9", 18.660, 122.000], ["M9", 18.660, 124.000], ["M9", 18.660, 126.000], ["M9", 18.660, 128.000], ["M9", 18.660, 130.000], ["M9", 18.660, 132.000], ["M9", 78.660, 118.000], ["M9", 78.660, 120.000], ["M9", 78.660, 122.000], ["M9", 78.660, 124.000], ["M9", 78.660, 126.000], ["M9", 78.660, 128.000], ["M9", 78.660, 130.000], ["M9", 78.660, 132.000], ["M9", 72.660, 118.000], ["M9", 72.660, 120.000], ["M9", 72.660, 122.000], ["M9", 72.660, 124.000], ["M9", 72.660, 126.000], ["M9", 72.660, 128.000], ["M9", 72.660, 130.000], ["M9", 72.660, 132.000], ["M9", 126.660, 118.000], ["M9", 126.660, 120.000], ["M9", 126.660, 122.000], ["M9", 126.660, 124.000], ["M9", 126.660, 126.000], ["M9", 126.660, 128.000], ["M9", 126.660, 130.000], ["M9", 126.660, 132.000], ["M9", 120.660, 118.000], ["M9", 120.660, 120.000], ["M9", 120.660, 122.000], ["M9", 120.660, 124.000], ["M9", 120.660, 126.000], ["M9", 120.660, 128.000], ["M9", 120.660, 130.000], ["M9", 120.660, 132.000], ["M9", 180.660, 118.000], ["M9", 180.660, 120.000], ["M9", 180.660, 122.000], ["M9", 180.660, 124.000], ["M9", 180.660, 126.000], ["M9", 180.660, 128.000], ["M9", 180.660, 130.000], ["M9", 180.660, 132.000], ["M9", 174.660, 118.000], ["M9", 174.660, 120.000], ["M9", 174.660, 122.000], ["M9", 174.660, 124.000], ["M9", 174.660, 126.000], ["M9", 174.660, 128.000], ["M9", 174.660, 130.000], ["M9", 174.660, 132.000], ["M9", 168.660, 118.000], ["M9", 168.660, 120.000], ["M9", 168.660, 122.000], ["M9", 168.660, 124.000], ["M9", 168.660, 126.000], ["M9", 168.660, 128.000], ["M9", 168.660, 130.000], ["M9", 168.660, 132.000], ["M9", 228.660, 118.000], ["M9", 228.660, 120.000], ["M9", 228.660, 122.000], ["M9", 228.660, 124.000], ["M9", 228.660, 126.000], ["M9", 228.660, 128.000], ["M9", 228.660, 130.000], ["M9", 228.660, 132.000], ["M9", 222.660, 118.000], ["M9", 222.660, 120.000], ["M9", 222.660, 122.000], ["M9", 222.660, 124.000], ["M9", 222.660, 126.000], ["M9", 222.660, 128.000], ["M9", 222.660, 130.000], ["M9", 222.660, 132.000]]
 # VSS: 12 bumps, 216 points tiling the straps under the 16 um pads
