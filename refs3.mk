@@ -22,7 +22,7 @@ REFS3_MAKE = $(MAKE) LEVEL_SETTINGS=$(REFS3_SETTINGS) LEVEL_FILES="$(REFS3_SETTI
 	EARLY_OUT=build/signoff/rmsc_refs3-early EQ_DIR=build/refs3/equivalence IMAGE=$(REFS3_IMAGE)
 
 .PHONY: refs3-src refs3-synth refs3-floorplan refs3-place refs3-cts refs3-route refs3-finish refs3-gds refs3 \
-	refs3-function refs3-ci refs3-early refs3-equivalence refs3-checks refs3-trunk-selftest refs3-image signoff-refs3
+	refs3-function refs3-ci refs3-early refs3-equivalence refs3-checks refs3-trunk-selftest refs3-mutants refs3-image signoff-refs3
 
 # patched copy of the RTL, the testbench and the design file
 refs3-src: $(REFS3_SRC)/design.json
@@ -94,10 +94,16 @@ refs3-trunk-selftest: refs3-route
 	@grep "^FAIL" $(REFS3_PNR)/selftest/gate.log
 	@echo "selftest: the trunk check failed the buffer after a clock gate, as it must"
 
-# the sign-off command, then the own checks, the equivalence proof and the unit checks of the count
+# mutants of the gated and three-reference lines
+refs3-mutants: refs3-src
+	python3 scripts/eco_mutants.py --rtl $(REFS3_SRC)/rtl --tb $(REFS3_SRC)/tb --design $(REFS3_SRC)/design.json \
+		--list tests/refs3/mutants.txt --work build/refs3/mutants --jobs 8
+
+# the sign-off command, then the own checks, the equivalence proof, the new lines' mutants and the
+# unit checks of the count
 signoff-refs3: refs3-gds refs3-synth
 	signoff run $(REFS3_CONFIG) --out $(REFS3_SIGNOFF_OUT); status=$$?; \
-	$(MAKE) -k refs3-checks refs3-equivalence || status=1; \
+	$(MAKE) -k refs3-checks refs3-equivalence refs3-mutants || status=1; \
 	bash tests/eco1/run_unit.sh --bits 32 --rtl $(REFS3_SRC)/rtl --work build/refs3/unit/count || status=1; \
 	bash tests/eco1/run_crossing.sh --bits 32 --rtl $(REFS3_SRC)/rtl --work build/refs3/unit/crossing || status=1; \
 	exit $$status
@@ -113,3 +119,23 @@ handoff-2.0:
 
 view-check-2.0:
 	$(MAKE) view-check $(REFS3_HANDOFF)
+
+# Workload power of the same level ungated: release 1.2's RTL at three references, with the level's
+# testbench, placed and routed on the level's outline with its settings, and only the power check run.
+REFS3_UNGATED := build/refs3-ungated
+REFS3_UNGATED_MAKE = $(MAKE) LEVEL_SETTINGS=$(REFS3_SETTINGS) LEVEL_FILES="$(REFS3_SETTINGS) flow/refs3_macros.tcl" \
+	PNR_DIR=$(REFS3_UNGATED)/pnr FINAL_DIR=$(REFS3_UNGATED)/final SYNTH_DIR=$(REFS3_UNGATED)/synth NUM_REFS=3 \
+	RTL_FILES="$(patsubst rtl/%,$(REFS3_UNGATED)/src/rtl/%,$(RTL_FILES))"
+
+.PHONY: refs3-ungated-power
+
+$(REFS3_UNGATED)/src/design.json: $(REFS3_SRC)/design.json build/eco2/src/design.json
+	rm -rf $(REFS3_UNGATED)/src
+	mkdir -p $(REFS3_UNGATED)/src
+	cp -r build/eco2/src/rtl $(REFS3_SRC)/tb $(REFS3_UNGATED)/src/
+	sed -i 's/parameter NUM_REFS = 2/parameter NUM_REFS = 3/' $(REFS3_UNGATED)/src/rtl/rmsc.v
+	grep -v "rmsc_gated_register.v" $(REFS3_SRC)/design.json | sed 's#build/refs3/src#$(REFS3_UNGATED)/src#' > $@
+
+refs3-ungated-power: $(REFS3_UNGATED)/src/design.json
+	$(REFS3_UNGATED_MAKE) gds
+	signoff run signoff/rmsc_refs3_ungated.toml --only power --out build/signoff/rmsc_refs3-ungated

@@ -372,6 +372,17 @@ def case_blend_tie(refs):
     return Case("blend_tie", config, cur, frames, {"layout": layout, "levels": levels})
 
 
+def case_last_pass(refs):
+    config = model.FrameConfig(2, 3, (refs, refs), num_refs=refs)
+
+    # Move every reference down by 12 and right by 8 to 13, so that the top-row blocks,
+    # whose centre is clamped to (7, 5) or (8, 5), find their best in the last pass
+    # (dy = +7, dx from +1 to +7), which the matcher folds on its last step
+    motions = per_ref([[(9, 12), (11, 12), (13, 12)], [(8, 12), (10, 12), (12, 12)]], refs)
+    cur, frames = moving_frames(config, 116, motions)
+    return Case("last_pass", config, cur, frames, {"motions": motions})
+
+
 def case_list(refs):
     cases = {
         "workload": lambda: case_workload(refs),
@@ -396,6 +407,7 @@ def case_list(refs):
     cases["refs_none_three"] = lambda: case_refs("refs_none_three", (0, 3), 113, refs)
     cases["refs_one_two"] = lambda: case_refs("refs_one_two", (1, 2), 114, refs)
     cases["refs_above"] = lambda: case_refs("refs_above", (7, 2), 115, refs)
+    cases["last_pass"] = lambda: case_last_pass(refs)
     return cases
 
 
@@ -525,6 +537,24 @@ def check_blend_tie(case, outputs):
     return problems
 
 
+def check_last_pass(case, outputs):
+    # Find, for every reference of both cameras, a search whose best lies in the last pass,
+    # so that a best taken from the pass before it changes that reference's vector
+    found = Counter()
+    for trace in outputs.trace:
+        for ref, (centre, result) in enumerate(zip(trace.centres, trace.results)):
+            if centre is None:
+                continue
+            dx = result.vx - centre[0]
+            dy = result.vy - centre[1]
+            found[(trace.block.camera, ref)] += dy == 7 and 1 <= dx <= 7
+    print("  best candidate in the last pass in %d searches" % sum(found.values()))
+    missing = [key for key in found if not found[key]]
+    if missing or len(found) != 2 * case.config.num_refs:
+        return ["no search finds its best in the last pass for camera and reference %s" % missing]
+    return []
+
+
 CASE_CHECKS = {
     "flat_then_texture": check_flat_then_texture,
     "edges_shift": check_edges_shift,
@@ -534,6 +564,7 @@ CASE_CHECKS = {
     "thresholds": check_thresholds,
     "thresholds_bit2": check_thresholds_bit2,
     "blend_tie": check_blend_tie,
+    "last_pass": check_last_pass,
 }
 
 

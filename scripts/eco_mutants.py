@@ -185,7 +185,8 @@ def main():
     # Check the unmutated RTL along with the mutants
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        jobs = [pool.submit(check, None, ["unit", "crossing"] + list(RUNS), args)]
+        checks = [name for name in ("unit", "crossing") if any(name in mutant["runs"] for mutant in mutants)]
+        jobs = [pool.submit(check, None, checks + list(RUNS), args)]
         jobs += [pool.submit(check, mutant, mutant["runs"], args) for mutant in mutants]
         for job in concurrent.futures.as_completed(jobs):
             name, passed, failed = job.result()

@@ -1,3 +1,34 @@
+--- old/tb/ahb_checker.sv
++++ new/tb/ahb_checker.sv
+@@ -35,15 +35,28 @@
+   logic data_after_write = 1'b0;
+   int   data_waits = 0;
+ 
++  // read data of the last read, which holds until the next read loads it
++  logic [31:0] last_hrdata = '0;
++  logic        hrdata_free = 1'b1;
++
+   always @(posedge hclk) begin
+     if (!hresetn) begin
+       armed <= 1'b1;
+       after_reset <= 1'b1;
+       error_first <= 1'b0;
+       data_active <= 1'b0;
++      hrdata_free <= 1'b1;
+     end else if (armed) begin
+       after_reset <= 1'b0;
+ 
++      // Check that hrdata changes only after a read's address phase or a wait state
++      if (!hrdata_free) begin
++        assert (hrdata === last_hrdata)
++          else report_error("hrdata changed with no read to load it");
++      end
++      last_hrdata <= hrdata;
++      hrdata_free <= (hready && hsel && htrans[1] && !hwrite) || !hreadyout;
++
+       // Check the response of the cycle after reset
+       if (after_reset) begin
+         assert (hreadyout === 1'b1 && hresp === 1'b0)
 --- old/tb/rmsc_dma.sv
 +++ new/tb/rmsc_dma.sv
 @@ -1,6 +1,10 @@
@@ -364,7 +395,20 @@
    endtask
  
    task automatic test_cases();
-@@ -1214,6 +1280,126 @@
+@@ -880,6 +946,12 @@
+     run_case("thresholds");
+     run_case("thresholds_bit2");
+     run_case("blend_tie");
++
++    // Only the cases of three references hold last_pass, whose best candidates lie in
++    // the matcher's last pass
++    if (NUM_REFS >= 3) begin
++      run_case("last_pass");
++    end
+   endtask
+ 
+   task automatic test_ahb();
+@@ -1214,6 +1286,216 @@
      check_frame_done();
    endtask
  
@@ -488,15 +532,106 @@
 +    run_case("thresholds");
 +  endtask
 +
++  // Reset the core near a frame's end
++
++  // The frame's last Bayer beat is held, then released so that it transfers on the second
++  // clk edge after the release, and rst_n falls 0.3 of a cycle after edge j of the release.
++  // Each frame must then read either FRAME_DONE with its own count or FRAME_ABORTED with
++  // FRAME_CYCLES and FRAME_COUNT unchanged.
++  task automatic test_end_resets();
++    int edges [0:5];
++    int done_count;
++    int aborted_count;
++    int previous;
++    int port_cycles;
++    logic ok;
++    logic [31:0] status;
++    logic [31:0] cycles;
++    edges[0] = 1;
++    edges[1] = 2;
++    edges[2] = 3;
++    edges[3] = 4;
++    edges[4] = 6;
++    edges[5] = 9;
++    done_count = 0;
++    aborted_count = 0;
++    dma.clear_stalls();
++    load("refs_none", ok);
++    if (!ok) begin
++      return;
++    end
++    note("rst_n from one clk cycle before a frame's last transfer to four hclk cycles after it");
++    for (int point = 0; point < 6; point++) begin
++      configure_case();
++      start_frame();
++      dma.begin_frame(dma.case_refs[0], dma.case_refs[1]);
++      dma.hold_last = 1'b1;
++
++      // Wait for the last Bayer beat with every other beat out
++      while (!(bayer_valid === 1'b1 && dma.bayer_count == 32 * dma.blocks - 1 && dma.wpl_count == 8 * dma.blocks
++               && dma.vec_count == NUM_REFS * dma.blocks && dma.preq_count == dma.requests)) begin
++        @(posedge clk);
++        if (dma.cycle - dma.last_progress > 20000) begin
++          fail("watchdog: the frame's last Bayer beat never came");
++          dma.hold_last = 1'b0;
++          return;
++        end
++      end
++
++      // Release the beat and reset the core at the point's edge
++      previous = frame_cycles_value;
++      @(negedge clk);
++      dma.hold_last = 1'b0;
++      repeat (edges[point] - 1) @(posedge clk);
++      core_reset_assert(0.3);
++      repeat (12) @(posedge clk);
++      core_reset_release(0.5);
++      finish_frame($sformatf("refs_none with rst_n %0.1f clk cycles from its last transfer", edges[point] - 1.7));
++      port_cycles = dma.port_cycles;
++      port_frames_taken = dma.port_frames;
++      repeat (12) @(posedge hclk);
++
++      // Check that the frame was reported once, with its count or as aborted
++      reg_read(INT_STATUS, status);
++      reg_read(FRAME_CYCLES, cycles);
++      if (status[0]) begin
++        done_count = done_count + 1;
++        frame_count = frame_count + 1;
++        frame_cycles_value = port_cycles;
++        if (cycles !== 32'(port_cycles)) begin
++          fail($sformatf("rst_n %0.1f clk cycles from the frame's end: FRAME_DONE with FRAME_CYCLES %0d, expected %0d",
++                         edges[point] - 1.7, cycles, port_cycles));
++        end
++      end else begin
++        aborted_count = aborted_count + 1;
++        if (!status[1]) begin
++          fail($sformatf("rst_n %0.1f clk cycles from the frame's end: neither FRAME_DONE nor FRAME_ABORTED",
++                         edges[point] - 1.7));
++        end
++        if (cycles !== 32'(previous)) begin
++          fail($sformatf("rst_n %0.1f clk cycles from the frame's end: FRAME_ABORTED with FRAME_CYCLES %0d, expected %0d kept",
++                         edges[point] - 1.7, cycles, previous));
++        end
++      end
++      reg_expect(FRAME_COUNT, frame_count, 32'hffffffff, "FRAME_COUNT after rst_n near the frame's end");
++      note($sformatf("rst_n %0.1f clk cycles from the frame's end: %s, FRAME_CYCLES %0d", edges[point] - 1.7,
++                     status[0] ? "FRAME_DONE" : "FRAME_ABORTED", cycles));
++      reg_write(INT_STATUS, 32'h3);
++      dma.flush();
++    end
++    note($sformatf("rst_n near the frame's end: FRAME_DONE %0d times, FRAME_ABORTED %0d times", done_count, aborted_count));
++  endtask
++
    task automatic test_resets();
      logic ok;
      logic started;
-@@ -1342,6 +1528,219 @@
+@@ -1342,6 +1624,220 @@
      dma.begin_frame(dma.case_refs[0], dma.case_refs[1]);
      finish_frame("refs_one after in-flight START writes were dropped");
      check_frame_done();
 +    if (run_alone) begin
 +      test_resets_alone();
++      test_end_resets();
 +    end
 +  endtask
 +
@@ -711,7 +846,7 @@
    endtask
  
    task automatic test_config();
-@@ -1490,6 +1889,9 @@
+@@ -1490,6 +1986,9 @@
      frame_count = 0;
      dma.flush();
      run_case("thresholds");
@@ -721,7 +856,7 @@
    endtask
  
    // Give each test a process of its own, which keeps each compiled process small
-@@ -1591,6 +1993,12 @@
+@@ -1591,6 +2090,12 @@
      if ($value$plusargs("cases=%s", case_folder)) begin
        $display("cases from %s", case_folder);
      end
