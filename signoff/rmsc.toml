@@ -1,6 +1,6 @@
 # Sign-off of rmsc, the flat top level
 
-include = ["signoff/rmsc.limits.toml", "signoff/rmsc_common.toml", "signoff/rmsc_bumps.toml"]
+include = ["signoff/rmsc.limits.toml", "signoff/rmsc_common.toml", "signoff/rmsc_shadow.toml", "signoff/rmsc_bumps.toml"]
 design = "design.json"
 
 [files]

@@ -88,10 +88,6 @@ scheme = "synchroniser"
 from = ["rst_retime_n", "u_cdc.req", "u_cdc.ack", "u_cdc.done_toggle"]
 reason = "the end of the core reset, the START request, its acknowledge and the frame-done toggle each pass an rmsc_sync"
 
-[[crossing]]
-scheme = "qualified"
-from = ["u_cdc.shadow_*"]
-reason = "the START shadow is frozen while the request is raised, and the core copies it on frame_go, which follows from u_cdc.u_req_sync"
 
 # Inputs that the design leaves unread
 [[allow]]

@@ -1,6 +1,6 @@
 # Sign-off of rmsc release 1.2, a functional ECO on the routed database of release 1.1
 
-include = ["signoff/rmsc.limits.toml", "signoff/rmsc_common.toml", "signoff/rmsc_bumps.toml"]
+include = ["signoff/rmsc.limits.toml", "signoff/rmsc_common.toml", "signoff/rmsc_shadow.toml", "signoff/rmsc_bumps.toml"]
 design = "build/eco2/src/design.json"
 
 [files]

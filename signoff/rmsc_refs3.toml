@@ -8,11 +8,16 @@ synth = "build/refs3/synth/rmsc.v"
 def = "build/refs3/pnr/final.def"
 gds = "build/refs3/pnr/final.gds"
 
-# The frame's cycle count crosses into hclk as held data, loaded on the
-# done_event of the same toggle.
+# The START shadow set and the frame's cycle count sit behind register gates,
+# in the banks of rmsc_gated_register.
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc.cycle_hold*"]
+from = ["u_cdc.u_shadow.*"]
+reason = "the START shadow is frozen while the request is raised, and the core copies it on frame_go, which follows from u_cdc.u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.u_cycle_hold.*"]
 reason = "cycle_hold is loaded on frame_done and held until the next frame's end, and u_regs.frame_cycles copies it only on done_event, which follows from u_cdc.u_done_sync"
 
 # Outline fixed at the RTL freeze of rmsc_refs3: 242.784 x 151.740 um die (1.6:1, long edge north).
