@@ -360,24 +360,25 @@ def check(args):
             if inst != "PIN" and pin_direction(lef, design["components"][inst]["master"], pin) != "OUTPUT":
                 loads.setdefault(net, []).append((inst, pin))
 
+    # Repair buffers put some bits of a stream levels deeper than others, so collect the
+    # buffers that its first sixteen levels of logic reach.
     def fed_by(prefix):
         nets = [port["net"] for name, port in design["pins"].items() if name.startswith(prefix) and port["net"]]
         seen = set()
-        for _ in range(8):
-            found = sorted({inst for net in nets for inst, pin in loads.get(net, [])
-                            if design["components"][inst]["master"] == "fakeram_256x128" and pin.startswith("wd_in")})
-            if found:
-                return found
+        found = set()
+        for _ in range(16):
+            found |= {inst for net in nets for inst, pin in loads.get(net, [])
+                      if design["components"][inst]["master"] == "fakeram_256x128" and pin.startswith("wd_in")}
             following = []
             for net in nets:
                 for inst, pin in loads.get(net, []):
-                    if inst in seen or inst in macros:
+                    if inst in seen or inst in macros or pin in ("SI", "SE"):
                         continue
                     seen.add(inst)
                     master = design["components"][inst]["master"]
                     following += [n for p, n in inst_nets[inst].items() if pin_direction(lef, master, p) == "OUTPUT"]
             nets = following
-        return []
+        return sorted(found)
 
     tile = fed_by("tile_data")
     patches = fed_by("patch_data")
