@@ -25,6 +25,14 @@ case $bits in
 esac
 command -v verilator > /dev/null || { echo "FAIL: the simulator is not installed"; exit 1; }
 
+# RTL with register clock gating also needs the gated bank, the gate wrapper and the kit's gate cell.
+gated_files() {
+  if [ -f "$1/rmsc_gated_register.v" ]; then
+    echo "$1/rmsc_gated_register.v $1/rmsc_clock_gate.v"
+    echo "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+  fi
+}
+
 # Build the bench on one copy of the RTL, with the synchronizer that may hold a changed input for a cycle.
 build() {
   local source=$1
@@ -32,7 +40,8 @@ build() {
   echo "crossing: building from $source, $bits-bit count"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module crossing_tb --Mdir "$objects" \
     -o simv "+define+COUNT_BITS=$bits" "$here/crossing_tb.sv" "$here/crossing_top.v" "$here/rmsc_sync_jitter.v" \
-    "$source/rmsc_cdc.v" "$source/rmsc_regs.v" > "$objects.build.log" 2>&1 || { echo "crossing: build failed, see $objects.build.log"; return 1; }
+    "$source/rmsc_cdc.v" "$source/rmsc_regs.v" $(gated_files "$source") > "$objects.build.log" 2>&1 || \
+    { echo "crossing: build failed, see $objects.build.log"; return 1; }
 }
 
 # Run every case for each seed, with and without the jitter, and count the runs that fail.

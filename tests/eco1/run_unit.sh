@@ -25,14 +25,22 @@ case $bits in
 esac
 command -v verilator > /dev/null || { echo "FAIL: the simulator is not installed"; exit 1; }
 
+# RTL with register clock gating also needs the gated bank, the gate wrapper and the kit's gate cell.
+gated_files() {
+  if [ -f "$1/rmsc_gated_register.v" ]; then
+    echo "$1/rmsc_gated_register.v $1/rmsc_clock_gate.v"
+    echo "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+  fi
+}
+
 # build and run the unit testbench on one copy of the RTL
 run_unit() {
   local source=$1
   local objects=$2
   echo "unit: building from $source, $bits-bit count"
   if ! verilator --cc --exe --build --timing -O3 -Wno-fatal -j "$jobs" --top-module rmsc_cdc_tb --Mdir "$objects" \
-      -o simv "+define+COUNT_BITS=$bits" "$source/rmsc_cdc.v" "$source/rmsc_sync.v" "$here/rmsc_cdc_tb.sv" \
-      "$here/main.cpp" > "$objects.build.log" 2>&1; then
+      -o simv "+define+COUNT_BITS=$bits" "$source/rmsc_cdc.v" "$source/rmsc_sync.v" $(gated_files "$source") \
+      "$here/rmsc_cdc_tb.sv" "$here/main.cpp" > "$objects.build.log" 2>&1; then
     echo "unit: build failed, see $objects.build.log"
     return 1
   fi
