@@ -22,7 +22,7 @@ SYNTH_LIBS := $(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE
 SYNTH_LIBS += $(foreach macro,fakeregfile_64x64 fakeram_256x128 fakeram_256x64,$(KIT_LIB_DIR)/$(macro).lib)
 EQ_LIBERTY = [$(subst $(SYNTH_SPACE),$(SYNTH_COMMA) ,$(foreach library,$(SYNTH_LIBS),'$(library)'))]
 
-.PHONY: grade synth slvt equivalence
+.PHONY: grade synth slvt equivalence equivalence-netlists
 
 grade: $(GRADE_FILE)
 
@@ -75,3 +75,18 @@ equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	sed "s|@LIBERTY@|$(EQ_LIBERTY)|; s|@GOLDEN_X@|$$x|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $$(readlink -f $(EQ_DIR)) && eqcheck --config job.yaml > run.txt 2>&1; status=$$?; \
 		grep -h "Verdict" run.txt || tail -20 run.txt; echo "eqcheck: exit $$status"; exit $$status
+
+# The layout netlist against the synthesized one, register by register. A layout that clones
+# clock gates is checked so, beside the synthesized netlist against the RTL.
+EQ_GOLDEN ?= $(SYNTH_NETLIST)
+
+equivalence-netlists: $(EQ_NETLIST) $(EQ_GOLDEN)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	tclsh scripts/drop_port.tcl $(EQ_GOLDEN) $(EQ_DIR)/in/golden.v rmsc scan_out
+	tclsh scripts/drop_port.tcl $(EQ_NETLIST) $(EQ_DIR)/in/net.v rmsc scan_out
+	@echo "sed tools/eqcheck_netlists.yaml > $(EQ_DIR)/job.yaml"
+	@sed "s|@LIBERTY@|$(EQ_LIBERTY)|" tools/eqcheck_netlists.yaml > $(EQ_DIR)/job.yaml
+	cd $$(readlink -f $(EQ_DIR)) && eqcheck --config job.yaml > run.txt 2>&1; status=$$?; \
+		grep -h "Verdict" run.txt || tail -20 run.txt; echo "eqcheck: exit $$status"; exit $$status
+
