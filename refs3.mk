@@ -57,9 +57,11 @@ refs3-ci: refs3-src $(GRADE_FILE)
 	signoff run $(REFS3_CONFIG) --only lock,design,bench --out build/signoff/rmsc_refs3-ci -j $(SIGNOFF_JOBS)
 	$(MAKE) refs3-early
 
-# the final netlist against the patched RTL
+# The final netlist against the patched RTL: the synthesized netlist against the RTL, then the
+# final netlist, whose registers take copies of their clock gates, against the synthesized one.
 refs3-equivalence: refs3-finish
-	$(REFS3_MAKE) equivalence EQ_NETLIST=$(REFS3_FINAL)/rmsc.v
+	$(REFS3_MAKE) equivalence EQ_NETLIST=$(REFS3_SYNTH_DIR)/rmsc.v EQ_DIR=build/refs3/equivalence/synth
+	$(REFS3_MAKE) equivalence-netlists EQ_NETLIST=$(REFS3_FINAL)/rmsc.v EQ_DIR=build/refs3/equivalence/final
 
 # layout picture of the routed DEF
 refs3-image: refs3-finish
