@@ -691,3 +691,152 @@ spreads the current evenly. The sign-off measures 1.11% (7.8 mV) on VDD at a
 large buffer and 1.18% (8.3 mV) on VSS at the pins of a window bank, where
 the current enters the rails or the SRAM through the nearest stacks
 (``runs/closure.rst``).
+
+Three-reference level
+---------------------
+
+``rmsc_refs3`` is the level of release 2.0. It is ``rmsc`` of release 1.2
+with ``NUM_REFS`` = 3 and with register clock gating, on an outline of its
+own. Every function, port, pin, register, clock, reset and mode above holds
+for it, and every limit of ``rmsc`` except the cell ceiling and the outline.
+The ID register reads 0x524D0023. Each block carries 40 tile beats, 48
+reference white beats, 3 patch requests, 120 patch beats, 32 Bayer beats, 8
+white plane beats and 3 vector beats, each on its own stream within 256
+cycles, so the rate stays one block per 256 cycles.
+
+Memories
+~~~~~~~~
+
+==================  =================  =====  ==========================================  =========
+memory              macro              count  use                                         occupancy
+==================  =================  =====  ==========================================  =========
+window banks        fakeregfile_64x64  9      three per reference, six groups of 32 rows  64 of 64
+tile buffer         fakeram_256x128    1      six tile slots of 40 words                  240 of 256
+patch buffers       fakeram_256x128    3      one per reference, four slots of 40 words   160 of 256
+vector row buffer   fakeram_256x64     1      per camera and block column                 240 of 256
+==================  =================  =====  ==========================================  =========
+
+The fourteen macros take 8,426.9 um2. A vector row buffer word holds the
+three references' fields in bits 53..0, and bits 63..54 are written as 0.
+
+Patch latency
+~~~~~~~~~~~~~
+
+The DMA requirement is the same: the last beat of a block's last patch within
+512 cycles of the acceptance of the block's first request. With three valid
+references a block's patches are 120 beats, so with gap-free beats the first
+patch beat must come within 393 cycles of that request. Three references also
+make the start of a block row longer: 240 ``refw`` beats at two cycles a beat,
+480 cycles, which is 1.6% of a row of 120 blocks. Counting that start, the 10%
+allowance is spent at a latency ``L`` of 649 cycles.
+
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Every register group of eight or more bits whose load enable is low in most
+cycles of a block is clocked through ``rmsc_clock_gate``, with its test enable
+on ``scan_en``. Groups that load in every cycle of the search or the resample
+stay on ``clk``. A group that a reset clears takes that reset into its gate's
+enable, so that it is cleared while the reset is asserted. A group that no
+reset clears keeps its load enable alone: the START shadow set opens on
+``start_taken`` and the held cycle count on ``frame_done``, so neither changes
+during ``hresetn``. Each enable comes from a flop or from a few gates after
+flops, because the gate's latch closes at the clock edge at the gate, which
+comes ahead of the edge at its flops.
+
+Where the enable is the exact load condition, the flops load on every gated
+edge and have no hold multiplexer. Where the exact condition runs through
+another unit's handshake, the gate opens on a shallow condition that contains
+it and the exact condition stays behind it as a select. That is the case for
+the tile loader's entries and first white samples, the white packer's rows and
+the patch loader's queue and second beat, about 1,900 flops in all.
+
+``rmsc_gated_register`` splits a group over gates of one enable, so that no
+gate drives more than 32 flops. The synthesized netlist has 267 register gates
+beside the 23 gates of the SRAM wrappers, and 6,745 of its 10,804 flops
+(62.4%) sit behind a register gate:
+
+=======================  ==============  ==================  ================================================
+unit                     register gates  flops behind them   groups
+=======================  ==============  ==================  ================================================
+``rmsc_fill``            63              1,884               tile and patch words, cell values and winners, ghost test
+``rmsc_tile_loader``     40              1,246               held beat, white entries, first white samples
+``rmsc_resample``        32              780                 the six row positions of both sides
+``rmsc_bayer_packer``    32              512                 each pixel of each beat
+``rmsc_white_packer``    16              512                 each row
+``rmsc_patch_request``   17              431                 slot records, fill record, next coordinates, request
+``rmsc_matcher`` (3)     18              258                 search set-up, pass set-up, running and best match
+``rmsc_predictor`` (3)   12              201                 result, vector limits, centre
+``rmsc_vector_packer``   6               192                 ring slots and head beat
+``rmsc_patch_loader``    7               191                 queue and second beat
+``rmsc_regs``            6               127                 read data, frame count and cycles, frame size, thresholds
+``rmsc_sequencer``       5               124                 frame configuration and the load, search and fill positions
+``rmsc_window_loader``   5               120                 beat, write and position state
+``rmsc_vector_store``    5               100                 write data and address, RAM address, above word
+``rmsc_cdc``             3               67                  START shadow set, held cycle count
+all                      267             6,745
+=======================  ==============  ==================  ================================================
+
+The layout builds the clock tree on the clock ports alone, so that each gate
+is a leaf of the tree and drives its flops with no buffer after it. A gate
+whose flops span more than 30 um is cloned: its flops are halved along the
+longer side until each part spans 30 um or less, and each part gets its own
+gate with the same clock, enable and test enable. Each gate is then sized for
+its flops (ICGx4 up to 8, ICGx5 up to 16, ICGx8DC up to 32) and placed at
+their centre. The routed layout has 496 register gates. In mode ``func``
+the gated flops are clocked later than the free-running ones by the gate's
+delay, which hold repair allows for.
+
+Scan
+~~~~
+
+The 10,804 flops form 16 chains, 15 of 707 or 708 flops in the ``clk``
+domain and one of 195 in the ``hclk`` domain, so a full shift at 100 MHz
+takes about 7.1 us. ``scan_en`` opens every gate, so the gated flops shift on
+every edge.
+
+Floorplan
+~~~~~~~~~
+
+The order under the north pins is that of ``rmsc``:
+
+============  ===================================  ======================================================
+x from west   under the pins of                    contents
+============  ===================================  ======================================================
+0 to 13%      tile in                              tile buffer at the north-west corner, pins east; tile loader
+13 to 57%     reference white in, patch request    three bank columns at 18%, 34% and 50% of the core width, each with its matcher around it; predictors between them; vector row buffer at the south edge
+57 to 78%     patch in                             three patch buffers at the north edge, the first two facing each other across a 14 um channel, the third back to back with the second and its pins east
+78 to 100%    Bayer, white plane and vectors out   fill, resample and packers
+west, south   AHB-Lite, clocks, resets, scan       registers and crossings
+============  ===================================  ======================================================
+
+``flow/refs3_macros.tcl`` finds the tile buffer and the patch buffers by the
+stream that writes them and the bank columns by the matcher that reads them.
+Placement spreads the cells at a density of 0.45, a little above their share
+of the free rows (about 0.37), so that the logic fills the core and no large
+region is left empty.
+
+The outline was sized from the first synthesis of the gated RTL and fixed at
+its RTL freeze after the first full pass. Its 48,564 cells counted 8,011.4
+um2 with every flop at its scan twin's area. ``rmsc`` grew by 1.18 times from
+that figure to its routed cells and taps, and the ungated trial of three
+references by 1.19 times, which gives about 9,530 um2 and with the macros a
+core of 34,540 um2 at 52%. The first full pass on that core (241 x 150 um)
+routed at 53.0%, because the gates were cloned and sized up for the clock
+slew. Its 18,297 um2 of cells, taps and macros need 35,187 um2 at 52%. A die
+of exactly 1.6:1 with the 2.16 um margin has ``4,416 = 8*546 + 48`` sites for
+546 rows, which is the outline below. It routed at 52.00% on its first pass
+and at 52.32% with the spread placement.
+
+============  ===========================
+figure        value
+============  ===========================
+core          238.464 x 147.420 um
+die           242.784 x 151.740 um
+rows          546 rows of 4,416 sites
+north strip   10.8 um of rows above the macros
+macro halo    2 um
+============  ===========================
+
+The north edge is 242.8 um long for 670 pins, about 0.36 um a pin. The tall
+macros leave about 52 um of rows below them.

@@ -62,3 +62,10 @@ x12,fca010a,signoff,,,,,,,,power and IR of x10's layout fed at each pad's centre
 ci7,a6a7530,place,35.8,0.0,-2.4,,,7881.7,59650,CI run in a clean clone with an empty HOME beside the sign-off x10 and x11: the checks of ci6 and the lock design bench unit and crossing checks of release 1.2 pass in 21 min 44 s
 r4,fca010a,signoff,24.8,0.0,4.6,,0,8009.5,61516,release run of 1.2 from a clean checkout: make signoff in 120 min 13 s gave SIGNOFF PASS for rmsc (29 checks) rmsc_eco1 (30) and rmsc_eco2 (30) with every own check on the three layouts; 1.0 and 1.1 DEFs equal r1's and r3's; 1.2 DEF identical to x10's; equivalence proved; 36 of 36 new-line mutants killed; make handoff (81 files) and view-check (3.1 ps); release bars PASS for rmsc_eco1 and rmsc_eco2
 ci8,57d0622,place,35.8,0.0,-2.4,,,7881.7,59650,CI run in a clean clone with an empty HOME on the release 1.2 records: the checks of ci7 pass in 17 min 52 s
+d1,bfad408,final,31.3,0.0,2.7,0,6,9987.4,75305,rmsc_refs3 trial: release 1.2 RTL at three references without gating on a provisional 240 x 150 um die at density 0.60; 54274 synthesized cells; routed utilization 54.10%; sign-off slack and electrical pass at +37.2 ps setup and +5.4 ps hold
+d2,e060d14,final,28.7,0.0,0.8,0,6,9556.9,71163,first gated pass on 240.624 x 150.390 um: 267 register gates sized by flop count (ICGx2 to ICGx5); 2911 clock pins over 60 ps (up to 137.8 ps) behind gates whose flops spread up to 173 um; utilization 52.61%
+d3,e060d14,final,17.5,0.0,4.4,0,6,9697.0,71383,gates cloned where their flops span over 30 um (168 clones) and sized ICGx4/ICGx5/ICGx8DC; 0 pins over the slew limit; 0 buffers after a gate; utilization 53.01% over the band
+d4,e060d14,final,17.2,0.0,3.3,0,6,9679.4,70793,outline fixed at 242.784 x 151.740 um (546 rows) from d3's area; density 0.56; utilization 52.00%; the east 7% of the core holds no cells
+d5,36ae595,final,20.6,0.0,4.1,0,6,9788.7,72396,density 0.45 spreads the cells over the core; 229 clones and 496 register gates; 2001 hold cells; utilization 52.32%
+s1,36ae595,signoff,26.4,0.0,4.6,,0,9788.7,72396,sign-off of d5: 27 checks pass; crossings fail (shadow and held count moved into gated banks under new names) and record has no row; power 70.45 mW; IR 1.01% VDD 0.96% VSS; mutants 29 of 30 and 20 of 20; own checks pass but the floorplan check found 1 of 3 patch buffers through repair buffers
+s2,43cb7d6,signoff,26.4,0.0,4.6,,0,9788.7,72396,sign-off of d5 with --record: SIGNOFF PASS (28 checks); every own check of make signoff-refs3 passes; equivalence checker in two steps; 67 new-line mutants (47 killed 20 argued equivalent)

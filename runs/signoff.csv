@@ -65,3 +65,27 @@ rmsc_eco2,setup_slack_ns,0.024762
 rmsc_eco2,synth_cells,45014
 rmsc_eco2,timed_endpoints,38197
 rmsc_eco2,wire_length_um,375410
+rmsc_refs3,bench_block_cycles,256
+rmsc_refs3,bench_block_cycles_lat360,256
+rmsc_refs3,bench_block_cycles_lat400,260
+rmsc_refs3,bench_block_cycles_lat600,264
+rmsc_refs3,bench_block_cycles_lat800,264
+rmsc_refs3,bench_block_mean_cycles,257
+rmsc_refs3,bench_block_mean_cycles_lat360,257
+rmsc_refs3,bench_block_mean_cycles_lat400,263.7
+rmsc_refs3,bench_block_mean_cycles_lat600,300.1
+rmsc_refs3,bench_block_mean_cycles_lat800,336.5
+rmsc_refs3,bench_frame_cycles,29030
+rmsc_refs3,cell_area_um2,9788.69
+rmsc_refs3,core_area_um2,35154.4
+rmsc_refs3,die_area_um2,36840
+rmsc_refs3,excepted_endpoints,1506
+rmsc_refs3,exceptions,20
+rmsc_refs3,hold_slack_ns,0.004642
+rmsc_refs3,max_delays_ns,12.909
+rmsc_refs3,period_ns,0.909
+rmsc_refs3,power_mw,70.4525
+rmsc_refs3,setup_slack_ns,0.026356
+rmsc_refs3,synth_cells,48564
+rmsc_refs3,timed_endpoints,47394
+rmsc_refs3,wire_length_um,506428

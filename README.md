@@ -8,107 +8,135 @@ patches of those frames, and resamples the result to Bayer with a white-guided
 5x5 kernel. It is one flat level, `rmsc`, built on ASAP7 for 1.1 GHz under a
 15-year aging grade, with ten SRAM macros.
 
-This is **release 1.2**, commit fca010a, signed off by run r4 from a
-clean checkout with an empty `build/`. Release 1.2 is a functional ECO on the
-routed database of release 1.1 (commit 5ba6bd6), which is itself an ECO on
-release 1.0 (commit 77825f1). Both earlier releases stay buildable as they
-were. The commits after fca010a add only records and
-documents.
+The engine also has a three-reference derivative, `rmsc_refs3`, for the
+camera module's higher grade: the same RTL with `NUM_REFS` = 3 and register
+clock gating, with 14 SRAM macros on an outline of its own. It is a second
+flat level and the work of release 2.0.
+
+The current release of `rmsc` is **release 1.2**, commit fca010a, signed off
+by run r4 from a clean checkout with an empty `build/`. Release 1.2 is a
+functional ECO on the routed database of release 1.1 (commit 5ba6bd6), which
+is itself an ECO on release 1.0 (commit 77825f1). Both earlier releases stay
+buildable as they were, and their routed DEFs are unchanged by the work of
+release 2.0.
+
+**Release 2.0 is not yet released.** `rmsc_refs3` gave SIGNOFF PASS in run s2
+on the working build, with every own check of its layout passing, but the
+clean-checkout run of `make signoff` for all four configurations, its
+hand-off and its release bars have not been run (Status below). Its figures
+come from run s2 on the sources and configuration of commit 43cb7d6.
 
 ![Routed rmsc](doc/layout.png)
 
 The picture shows the routed layout of release 1.2 (runs x10 and r4): the tile buffer
 at the north-west, the two window bank columns with the vector row buffer
 between them, the two patch buffers, and the north strip of port flops under
-the 670 north pins.
+the 670 north pins. That of `rmsc_refs3` is `doc/layout_refs3.png`.
 
 ## Changes
 
-Release 1.2, since release 1.1:
+Release 2.0, `rmsc_refs3`, since release 1.2:
 
-- FRAME_CYCLES at 0x028 has 32 bits and saturates at 0xFFFFFFFF, so a
-  product frame reads its true count (finding E2 closed). ID bits 7..4 read
-  REVISION 2. No port or other register changes (`doc/interface.rst`).
-  Software written for 1.1 that masks the register to 24 bits must be changed
-  (`doc/integration.rst`).
-- The change was reviewed before the patch (`doc/design_review.rst`, F1 to
-  F8, no fault found). It is built as a second set of patches
-  (`eco/release-1.2`) and as an ECO on the routed 1.1 database with the same
-  ECO stage and rules as release 1.1: 382 cells added, 153 removed, none
-  resized or moved, 1,029 nets rerouted (`runs/eco2.rst`).
-- The ECO plan also simulates skewed random patterns and marks each register
-  that reads a new one, because uniform patterns missed the change to the low
-  24 bits of the count. The plan of release 1.1 is unchanged by it.
+- Three references per camera: a third matcher, predictor, bank column of
+  three window banks and patch buffer, 14 SRAM macros, ID 0x524D0023. Ports,
+  pin order, registers, clocks, modes and every budget are those of `rmsc`
+  (`doc/interface.rst`, Three references). At three references the DMA must
+  send a block's first patch beat within 393 cycles of its request (R3-1).
+- Register clock gating: 267 gates in the RTL put 6,745 of the 10,804 flops
+  (62.4%) behind a gate, and the layout clones gates whose flops lie far
+  apart (496 gates), so that no buffer follows a gate (`doc/spec.rst`,
+  Three-reference level).
+- An outline of its own, 242.784 x 151.740 um, fixed at RTL freeze from the
+  first full pass, and a macro script of its own that finds the three bank
+  columns and three patch buffers by query. The logic fills the core up to
+  its east edge.
+- The review of the derivative before its patch (D1 to D3 of the plan's
+  review, R3-1 to R3-3) in `doc/design_review.rst`, and the patch sets in
+  `eco/release-2.0`, applied after those of 1.1 and 1.2.
+- The scripts of `rmsc` read a level's own settings and macro script only
+  when a level names them, and `make signoff` checks that the DEFs of 1.0,
+  1.1 and 1.2 keep their release checksums.
 
+Release 1.2, since release 1.1: FRAME_CYCLES with 32 bits, saturating, and
+REVISION 2 (E2), as a second ECO on the routed 1.1 database (`runs/eco2.rst`).
 Release 1.1, since release 1.0: FRAME_CYCLES with 24 bits and REVISION 1, the
 fix of a lost frame-done event found by its review (E1), and the M7 straps
 and routed cell origins in the specification (`runs/eco1.rst`).
 
 ## Targets and results
 
-Figures come from the release run r4 unless the row names another run;
-release 1.1's are from r3 and release 1.0's from r1. Power and IR figures rest on abstract SRAM models and are estimates. The
-design is one flat level, so the sign-off timing is already flat timing.
+Figures of `rmsc_refs3` come from its sign-off run s2 and the own checks of
+its layout (`runs/refs3.rst`). Those of release 1.2 come from the release run
+r4 unless the row names another run; release 1.1's are from r3 and release
+1.0's from r1. Power and IR figures rest on abstract SRAM models and are
+estimates. Each level is flat, so the sign-off timing is already flat timing.
 
-| target | limit | release 1.2 (r4) | release 1.1 (r3) | release 1.0 (r1) |
-|---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C with OCV and aging | 909 ps, slack >= 0 | +24.8 ps (TT +198, FF +266) | +24.8 ps (TT +199, FF +266) | +23.3 ps (TT +208, FF +275) |
-| hold at FF with the clock aging derate | slack >= 0 | +4.6 ps | +4.6 ps | +4.7 ps |
-| AHB-Lite clock, 533 MHz | 1,876 ps | met (in the setup figure above) | met | met |
-| scan shift, 100 MHz | setup and hold >= 0 | +1,245 ps, +4.6 ps | +1,252 ps, +4.6 ps | +1,271 ps, +4.7 ps |
-| grade derates in force at SS, TT and FF | 5% OCV, 10% SRAMs, 4% and 3% aging | 30 of 30 | 30 of 30 | 30 of 30 |
-| steady-state cycles per 16x16 block | at most 256 | 256 | 256 | 256 |
-| row start-up cost | within the 10% allowance | 1.27% of a 120-block row | 1.27% | 1.27% |
-| cells | about 50,000 planned; corrected: about 61,000 placed, about 41,000 of them from synthesis (`doc/spec.rst`, Routed cells) | 45,014 synthesized, 61,516 placed | 44,951 synthesized, 61,287 placed | 44,518 synthesized, 60,726 placed |
-| SLVT share | at most 32% | 5.45% of the routed cells | 5.42% | 5.35% |
-| outline | 1.6:1, long edge north, die area fixed at 28,811 um2 | 214.704 x 134.190 um die, unchanged | same | same |
-| utilization, routed | 52% within one point | 52.91% | 52.81% | 52.98% |
-| clock transition / data transition | 60 ps / 120 ps | no pin over either limit | 31.5 ps at TT; none over | 31.4 ps |
-| clock trunk on M6/M7 | at least 95% | 98.9% | 99.0% | 99.0% |
-| signal layers / supply layers | M1 to M7 / M8 and M9 | M2 to M7 / M1, M2 rails, M5 over the SRAMs, M7 straps, M8 and M9 mesh | same | same |
-| static IR drop, fed at the SoC bump array | at most 3% per rail | 1.22% VDD, 1.04% VSS (estimate) | 1.20%, 1.04%; 1.54% and 1.23% fed at each pad's centre | 1.11%, 1.18% |
-| power, workload activity | none stated | 60.3 mW (estimate) | 60.3 mW | 67.5 mW |
-| DRC, LVS, router markers | none | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
-| frozen against the layout before | ports, pins, pin order, outline, placement | pass against 1.1, 0 moved, 153 removed as listed | pass against 1.0, 0 moved, 115 removed | - |
-| equivalence of the final netlist | with the resynthesized patched RTL | proved (sign-off and the equivalence checker) | proved | proved |
-| timing views against the block | within 4 ps a port group | 3.1 ps at most (`make view-check`) | 3.1 ps | 3.1 ps |
-| coverage | 90% lines and branches | 99.0% lines, 98.1% branches | 99.0% lines, 98.1% branches | 99.0%, 98.0% |
-| mutants (sign-off draw) | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20, the same three survivors as 1.0 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
-| mutants of the new lines | every one killed | 36 of 36 | 39 of 40, one equivalent | - |
-| scan chains | every chain shifts | 16 chains, 1,536 bits, 0 wrong | 16 chains, 1,536 bits, 0 wrong | same |
-| four-state reset | no control output unknown after reset | 95 of 95 | 95 of 95 | 95 of 95 |
-| release bars (`--release`) | nothing open | pass (r4) | pass (on the build of r4) | pass (r1) |
+| target | limit | `rmsc_refs3` (s2) | release 1.2 (r4) | release 1.1 (r3) | release 1.0 (r1) |
+|---|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C with OCV and aging | 909 ps, slack >= 0 | +26.4 ps (TT +197, FF +257) | +24.8 ps (TT +198, FF +266) | +24.8 ps (TT +199, FF +266) | +23.3 ps (TT +208, FF +275) |
+| hold at FF with the clock aging derate | slack >= 0 | +4.6 ps | +4.6 ps | +4.6 ps | +4.7 ps |
+| AHB-Lite clock, 533 MHz | 1,876 ps | met (in the setup figure above) | met | met | met |
+| scan shift, 100 MHz | setup and hold >= 0 | +1,366 ps, +4.6 ps | +1,245 ps, +4.6 ps | +1,252 ps, +4.6 ps | +1,271 ps, +4.7 ps |
+| grade derates in force at SS, TT and FF | 5% OCV, 10% SRAMs, 4% and 3% aging | 30 of 30 | 30 of 30 | 30 of 30 | 30 of 30 |
+| steady-state cycles per 16x16 block | at most 256 | 256 | 256 | 256 | 256 |
+| row start-up cost | within the 10% allowance | 1.81% of a 120-block row | 1.27% | 1.27% | 1.27% |
+| cells | `rmsc`: about 61,000 placed (`doc/spec.rst`, Routed cells); `rmsc_refs3`: ceiling 150,000 | 48,564 synthesized, 72,396 placed | 45,014 synthesized, 61,516 placed | 44,951, 61,287 | 44,518, 60,726 |
+| SLVT share | at most 32% | 9.78% of the routed cells | 5.45% | 5.42% | 5.35% |
+| outline | 1.6:1, long edge north, fixed at RTL freeze | 242.784 x 151.740 um die | 214.704 x 134.190 um die, unchanged | same | same |
+| utilization, routed | 52% within one point | 52.32% | 52.91% | 52.81% | 52.98% |
+| clock transition / data transition | 60 ps / 120 ps | 33.5 ps at TT; none over either | no pin over either limit | 31.5 ps at TT; none over | 31.4 ps |
+| clock trunk on M6/M7 | at least 95%, root to the last buffer level | 99.1%, 0 buffers after a gate | 98.9% | 99.0% | 99.0% |
+| signal layers / supply layers | M1 to M7 / M8 and M9 | M2 to M7 / M1, M2 rails, M5 over the SRAMs, M7 straps, M8 and M9 mesh | same | same | same |
+| static IR drop, fed at the SoC bump array | at most 3% per rail | 1.01% VDD, 0.96% VSS (estimate) | 1.22%, 1.04% (estimate) | 1.20%, 1.04% | 1.11%, 1.18% |
+| power, workload activity | none stated | 70.5 mW (estimate) | 60.3 mW (estimate) | 60.3 mW | 67.5 mW |
+| DRC, LVS, router markers | none | 0, pass, 6 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
+| frozen against the layout before | ports, pins, pin order, outline, placement | - | pass against 1.1, 0 moved, 153 removed as listed | pass against 1.0, 0 moved, 115 removed | - |
+| equivalence of the final netlist | with the patched RTL | proved by the sign-off; the checker proves synthesis against the RTL and the routed netlist against synthesis | proved (sign-off and the equivalence checker) | proved | proved |
+| timing views against the block | within 4 ps a port group | not yet built | 3.1 ps at most (`make view-check`) | 3.1 ps | 3.1 ps |
+| coverage | 90% lines and branches | 98.9% lines, 98.0% branches | 99.0% lines, 98.1% branches | 99.0%, 98.1% | 99.0%, 98.0% |
+| mutants (sign-off draw) | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
+| mutants of the new lines | every one killed or argued equivalent | 47 killed, 20 argued equivalent of 67 | 36 of 36 | 39 of 40, one equivalent | - |
+| scan chains | every chain shifts | 16 chains, 1,536 bits, 0 wrong | 16 chains, 1,536 bits, 0 wrong | same | same |
+| four-state reset | no control output unknown after reset | 95 of 95 | 95 of 95 | 95 of 95 | 95 of 95 |
+| release bars (`--release`) | nothing open | not yet run | pass (r4) | pass (on the build of r4) | pass (r1) |
 
 ## Status
 
-Release 1.2 is **signed off**. In the release run r4, `make signoff` on a
-clean checkout of fca010a with an empty `build/` gave SIGNOFF PASS for `rmsc`
-(29 checks), `rmsc_eco1` (30 checks) and `rmsc_eco2` (30 checks, the frozen
-check against the 1.1 layout among them) in 120 minutes. The rebuilt DEFs of
-releases 1.0 and 1.1 equal those of their release runs, every own check
-passed on the three layouts, the equivalence checker proved each ECO's final
-netlist equal to its patched RTL, and the unit, crossing and mutant checks of
-the new logic passed. `make handoff` and `make view-check` built and checked
-the hand-off of release 1.2. The release bars (`--release`) then passed for
-`rmsc_eco1` and `rmsc_eco2` on the same build (`runs/release.rst`).
+Release 1.2 of `rmsc` is **signed off** by the release run r4 (`runs/release.rst`):
+`make signoff` on a clean checkout of fca010a gave SIGNOFF PASS for `rmsc`,
+`rmsc_eco1` and `rmsc_eco2`, every own check passed on the three layouts, and
+`make handoff`, `make view-check` and the release bars passed.
 
-Closed in release 1.2:
+`rmsc_refs3` gave **SIGNOFF PASS** (28 checks) in run s2 on the working build,
+and every own check of its layout passed: floorplan and scan targets, trunk
+with 0 buffers after a gate, utilization, scan shift through all 16 chains,
+four-state reset, SLVT, grade derates, drop map, row start-up, the two-step
+equivalence proof, the unit and crossing checks of the frame count and the
+mutants of the new lines. Open for release 2.0:
 
-- E2: FRAME_CYCLES has 32 bits, so a product frame reads its true count. The
-  unit check reads a frame of 2^24 + 6 cycles exactly, which fails on the
-  1.1 copy, and preloaded frames of 0xFFFFFFFE, 0xFFFFFFFF and more cycles
-  saturate (`tests/bench.rst`).
-- The ECO: one stage and one set of rules serve releases 1.1 and 1.2, the
-  1.1 DEF keeps its checksum, the 1.2 layout passes the frozen check against
-  1.1 with the 153 removed cells listed, and every target of release 1.0
-  holds on it, the utilization band included.
-- The review findings F1 to F8 of the change have their checks.
+- The release run: one `make signoff` from a clean checkout with an empty
+  `build/` for `rmsc`, `rmsc_eco1`, `rmsc_eco2` and `rmsc_refs3`, then
+  `make handoff-2.0`, `make view-check-2.0` and `--release` for `rmsc_refs3`
+  on the same build. It takes about 3.5 hours and has not been run. The
+  scripts of `rmsc` were changed for the derivative, and a rebuild of
+  release 1.0 on the changed scripts gave its placed DEF
+  (3a429875659a4a7831f5656100ad11e0) and routed DEF
+  (1776b70684e85175883db74522eccb04) byte for byte; the routed DEFs of 1.1
+  and 1.2 were not rebuilt on them yet.
+- The workload power of `rmsc_refs3` against the same RTL ungated
+  (`make refs3-ungated-power`) is in `runs/refs3.rst` once it has run.
+- The bench's twelve runs take 47 to 52 s on the gated RTL, over the 40 s
+  that the sign-off command advises for its gate-level and mutant runs
+  (`tests/bench.rst`).
+- 20 mutants of the new lines are argued equivalent, not proved, and several
+  arguments rest on the sequencer's order of units.
 
-Open and watched:
+Open and watched for both levels:
 
 - Hold at FF is met by 4.6 ps inside the block. A top level that times the
   block flat may read a few ps less.
-- Three mutants of release 1.0 survive that no test at the ports can reach
+- Three mutants of release 1.0 survive that no test at the ports can reach,
+  and one term of `search_go` survives the draw of `rmsc_refs3`
   (`tests/bench.rst`).
 - Power, the IR drop and the paths through the SRAMs rest on abstract SRAM
   models and are estimates.
@@ -120,20 +148,25 @@ The RTL of release 1.0 is frozen at commit 7ff1109 (`runs/freeze.rst`), and
 the project's copies of `rtl/`, `tb/`, `design.json` and `tests/cases/` equal
 the locked ones. The locked `tb/pending` held one row, `*`; the project drops
 it, as the lock allows, and keeps its one list of open items in
-`signoff/pending`, which is empty. No limit in `signoff/rmsc.limits.toml`
-misstates the requirements.
+`signoff/pending`, which is empty. No limit in `signoff/rmsc.limits.toml` or
+`signoff/rmsc_refs3.limits.toml` misstates the requirements. The outline of
+`rmsc_refs3` is held by a goal in `signoff/rmsc_refs3.toml` until it joins
+the locked limits.
 
-### Building releases 1.0 and 1.1 themselves
+### Building each release
 
 `make` builds release 1.0 into `build/pnr` and `build/final` as before, and
 `make signoff-rmsc` signs it off with `signoff/rmsc.toml`; `make handoff-1.0`
-gathers its hand-off into `build/handoff-1.0/`. `make eco1` builds release
-1.1 into `build/eco1`, `make signoff-eco1` signs it off with
-`signoff/rmsc_eco1.toml`, and `make handoff-1.1` gathers its hand-off into
-`build/handoff-1.1/`. `make start-def` checks that the rebuilt DEFs of both
-equal those of their release runs (`runs/rebuild_1.0.txt`,
-`runs/rebuild_1.1.txt`). To build exactly the files of a release, check out
-its commit: 77825f1 for 1.0, 5ba6bd6 for 1.1.
+gathers its hand-off into `build/handoff-1.0/`. `make eco1` and `make eco2`
+build releases 1.1 and 1.2, `make signoff-eco1` and `make signoff-eco2` sign
+them off, and `make handoff-1.1` and `make handoff` gather their hand-offs.
+`make refs3` builds `rmsc_refs3` into `build/refs3`, `make signoff-refs3`
+signs it off with `signoff/rmsc_refs3.toml` and runs its own checks, and
+`make handoff-2.0` gathers its hand-off into `build/handoff-2.0/`.
+`make start-def` checks that the rebuilt DEFs of 1.0, 1.1 and 1.2 equal those
+of their release runs (`runs/rebuild_1.0.txt`, `runs/rebuild_1.1.txt`,
+`runs/rebuild_1.2.txt`). To build exactly the files of a release, check out
+its commit: 77825f1 for 1.0, 5ba6bd6 for 1.1, fca010a for 1.2.
 
 ## Building and testing
 
@@ -142,10 +175,14 @@ sign-off command's lock, design, bench and mutant checks on the RTL of
 release 1.0 (`make function`), synthesis, the floorplan and placement with
 scan stitching, the constraint check on the placed design and its self-test,
 the floorplan and scan check and its self-test, the equivalence proof of the
-placed netlist against the RTL, the early sign-off of the placed DEF, and for
+placed netlist against the RTL, the early sign-off of the placed DEF, the
+placed DEF of release 1.0 against that of run r4 (`make placed-def`), for
 releases 1.1 and 1.2 the lock, design and bench checks of each patched copy
 with the unit and crossing checks at its count's width and their self-tests
-(`make eco1-ci eco2-ci`).
+(`make eco1-ci eco2-ci`), and for `rmsc_refs3` the lock, design and bench
+checks of its patched copy, its synthesis and the early sign-off of the
+synthesized netlist (`make refs3-ci`). `.ci/run` runs three of these steps
+side by side.
 
 | command | what it does |
 |---|---|
@@ -153,7 +190,10 @@ with the unit and crossing checks at its count's width and their self-tests
 | `make place` | floorplan, power grid, scan swap, placement and chain stitching into `build/pnr/` |
 | `make cts route finish gds` | clock tree, routing, fill and GDS of release 1.0 |
 | `make eco1`, `make eco2` | release 1.1 or 1.2: the patched copy, its synthesis, the ECO plan and the ECO stages into `build/eco1/` or `build/eco2/` (`eco/README.rst`) |
-| `make signoff` | all three releases: the rebuilt 1.0 and 1.1 DEFs against their release runs', each sign-off run and the project's own checks on each layout |
+| `make refs3` | `rmsc_refs3`: the patched copy (`eco/release-2.0`), its synthesis and every layout stage with its own settings into `build/refs3/` |
+| `make signoff` | all four configurations: the rebuilt 1.0, 1.1 and 1.2 DEFs against their release runs', each sign-off run and the project's own checks on each layout |
+| `make handoff-2.0`, `make view-check-2.0` | the hand-off of `rmsc_refs3` in `build/handoff-2.0/` and the check of its timing views |
+| `make refs3-ungated-power` | the workload power of the same RTL without gating, on the outline and flow of `rmsc_refs3` |
 | `make handoff` | the hand-off folder `build/handoff/` of release 1.2 (`doc/handoff.rst`), after `make signoff` |
 | `make view-check` | the timing views of the hand-off against the routed block at SS and FF |
 | `make eco2-ir-centre` | power and IR drop of release 1.2 fed at each pad's centre |
@@ -163,20 +203,21 @@ You need the installed sign-off command `signoff`, which is the project's
 sign-off, the tools named in `tools/README.rst` (which holds every
 tool-specific command), OpenROAD, KLayout, Verilator and Python 3. `build/`
 holds every product, and each stage reruns only when the content of its
-inputs changes. From an empty `build/`, `make signoff` takes about 120 minutes
-for the three releases and up to 36 GB.
+inputs changes. From an empty `build/`, `make signoff` took 120 minutes for
+the three releases of `rmsc` and up to 36 GB, and `rmsc_refs3` adds about 15
+minutes of layout and 40 of sign-off and checks.
 
 ## Documents
 
 | file | contents |
 |---|---|
-| `doc/spec.rst` | the specification: function, arithmetic, memories, clocks, resets, floorplan, power grid, routed cells |
+| `doc/spec.rst` | the specification: function, arithmetic, memories, clocks, resets, floorplan, power grid, routed cells, and the three-reference level |
 | `doc/interface.rst` | ports, registers (FRAME_CYCLES from release 1.1, 32 bits from 1.2) and the outcome where requests meet |
 | `doc/units.rst` | each RTL unit's signals |
-| `doc/design_review.rst` | review findings, fixes and the tests that cover them, E1 to E8 for release 1.1 and F1 to F8 for release 1.2 |
+| `doc/design_review.rst` | review findings, fixes and the tests that cover them, E1 to E8 for release 1.1, F1 to F8 for release 1.2, D1 to D3 and R3-1 to R3-3 for release 2.0 |
 | `doc/integration.rst` | notes for the SoC team: pins, clocks, hold at the ports, resets, DMA, bump array and IR, power, scan, views |
 | `doc/handoff.rst` | the hand-off items and the make command of each |
-| `eco/README.rst` | the patches and the ECO stage of releases 1.1 and 1.2 |
-| `tests/bench.rst` | the testbench runs, the checks of releases 1.1 and 1.2 and what each covers |
-| `runs/` | the run table (`runs.csv`) and the records of decisive runs, `eco1.rst`, `eco2.rst` and `release.rst` last |
-| `signoff/` | the sign-off configurations of the three releases, the locked limits and the open items |
+| `eco/README.rst` | the patches and the ECO stage of releases 1.1 and 1.2, and the patches of release 2.0 |
+| `tests/bench.rst` | the testbench runs, the checks of releases 1.1, 1.2 and 2.0 and what each covers |
+| `runs/` | the run table (`runs.csv`) and the records of decisive runs, `eco1.rst`, `eco2.rst`, `release.rst` and `refs3.rst` last |
+| `signoff/` | the sign-off configurations of the four configurations, the locked limits and the open items |
