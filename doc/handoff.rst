@@ -11,7 +11,12 @@ layout. Nothing in the folder is committed.
 The hand-off is release 1.2, the second ECO's layout in ``build/eco2``,
 with the sign-off output of ``signoff/rmsc_eco2.toml``. ``make handoff-1.1``
 and ``make handoff-1.0`` gather the same items of releases 1.1 and 1.0 into
-``build/handoff-1.1/`` and ``build/handoff-1.0/``.
+``build/handoff-1.1/`` and ``build/handoff-1.0/``. ``make handoff-2.0``
+gathers the same items of ``rmsc_refs3`` from ``build/refs3`` and the output
+of ``signoff/rmsc_refs3.toml`` into ``build/handoff-2.0/``, and
+``make view-check-2.0`` checks its views. The files keep the names of
+``rmsc``, whose module name the derivative keeps. The hand-off of release 2.0
+has not been built from a release run yet.
 
 Items
 -----

@@ -353,3 +353,65 @@ you add what the views leave out:
 Within the block the views lose the common clock path credit of the output
 paths (17 ps at SS, 7 ps at FF), which an SoC register does not share, so the
 comparison is made against the block's timing without that credit.
+
+Three-reference level
+---------------------
+
+``rmsc_refs3`` has the ports, pin order, pin layers, clocks, resets, modes,
+budgets, scan chains and registers of ``rmsc``, with the differences of
+``doc/interface.rst`` (Three references). Its module is still ``rmsc``. The
+figures below come from its sign-off run s2 (``runs/refs3.rst``) and are not
+yet those of a release run.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The block is a 1.6:1 rectangle of 242.784 x 151.740 um, long edge north,
+with a core of 238.464 x 147.420 um. The layers and the grid are those of
+``rmsc``. The north pins keep the DMA's order on M5, spread over the wider
+edge, and the west pins keep theirs on M4 and M6:
+
+======  ====  =====  ==============
+stream  pins  layer  x (um)
+======  ====  =====  ==============
+tile    130   M5     2.3 to 33.0
+refw    130   M5     33.5 to 108.6
+preq    50    M5     109.2 to 137.8
+patch   130   M5     138.3 to 188.0
+bayer   130   M5     188.3 to 217.7
+wpl     66    M5     217.9 to 232.8
+vec     34    M5     233.0 to 240.5
+======  ====  =====  ==============
+
+The 125 west pins lie between y = 6.3 and 54.4 um.
+
+DMA
+~~~
+
+With three valid references a block's patches are 120 beats, so the DMA must
+send a block's first patch beat within 393 cycles of its first request for
+the last beat to arrive within the 512 cycles that the engine needs for the
+full rate. In the testbench a latency of 360 cycles kept 256 cycles a block
+and one of 400 cycles gave 260. A block row's start now takes 240 ``refw``
+beats.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The bump array of ``rmsc`` continues over the larger die: one bump per rail
+every 50 um, VDD at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 25 + 50j)
+um, which gives 15 bumps of VDD and 12 of VSS over the die
+(``signoff/rmsc_refs3_bumps.toml``). Fed there, the worst static drop in run
+s2 is 7.1 mV (1.01%) on VDD and 6.7 mV (0.96%) on VSS, both at the pins of
+window bank 1, an estimate. The workload power is 70.5 mW at TT, 48.8 mW of
+it the fourteen SRAMs (32.5 mW of that the specification's figures added to
+each instance), and 4.9 mW the clock network.
+
+Clock gating and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+6,745 of the 10,804 flops sit behind 496 register clock gates in the layout,
+each driving its flops with no buffer after it. ``scan_en`` opens every gate,
+so in mode ``shift`` every flop shifts on every edge, and the 16 chains hold
+707 or 708 flops in the ``clk`` domain and 195 in the ``hclk`` domain. In mode
+``func`` hold is met by 4.6 ps at FF, as in ``rmsc``.

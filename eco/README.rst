@@ -95,3 +95,26 @@ area.
 
 The 1.0 database has no spare cells, so each ECO changes every layer from the
 cells up. Neither is a metal-only ECO.
+
+Release 2.0
+-----------
+
+Release 2.0 is not an ECO. Its level ``rmsc_refs3`` is a new implementation
+of release 1.2's RTL with three references and register clock gating, so its
+patch set in ``eco/release-2.0`` is applied after those of releases 1.1 and
+1.2 to a copy in ``build/refs3/src`` (``refs3.mk``), and the copy is
+synthesized and laid out from the start with the settings of the level.
+
+===============================  ================================================================
+patch                            changes
+===============================  ================================================================
+``release-2.0/rtl.patch``        ``NUM_REFS`` = 3, the register gates in 15 units, the new bank
+                                 ``rmsc_gated_register.v``, free entries decoded from flops in the
+                                 tile loader, the patch loader and the packers
+``release-2.0/tb.patch``         the reference count as the define ``TB_NUM_REFS``, the mixes, each
+                                 reset alone at three references, the D2 sweep, the case
+                                 ``last_pass``, the latency check in the specification's terms
+``release-2.0/fourstate.patch``  ID 0x524D0023 in the four-state reset bench
+``release-2.0/design.patch``     ``design.json`` pointing at the copy, with the bench define, the
+                                 cases of ``tests/cases/refs3`` and the run switches
+===============================  ================================================================
