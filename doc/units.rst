@@ -328,3 +328,26 @@ copies it into FRAME_CYCLES (``frame_cycles``) on ``done_event``. The
 ``hclk`` end remembers an acceptance that arrives before the done event of the
 frame ahead of it (``frame_queued``), and the ``clk`` end sends a done toggle
 only for a frame accepted since the last ``hresetn`` (``report_frame``).
+
+Register clock gating of rmsc_refs3
+-----------------------------------
+
+In ``rmsc_refs3`` every unit that has a gated register group also takes
+``scan_en``, which the top level routes to it as it routes it to the SRAM
+wrappers. A group is one ``rmsc_gated_register``:
+
+==========  =====  ===========================================================
+signal      width  meaning
+==========  =====  ===========================================================
+``clk``     1      the unit's clock
+``scan_en`` 1      test enable of every gate of the bank
+``enable``  1      the gate's enable, taken from flops or a few gates after them
+``d``       W      the next value, loaded on every edge that the gate passes
+``q``       W      the bank's flops
+==========  =====  ===========================================================
+
+The bank splits its ``W`` flops into slices of at most 32, each behind its own
+``rmsc_clock_gate`` with the same enable. Where the unit's reset clears the
+group, ``enable`` includes that reset and ``d`` is the reset value while it is
+asserted. The gated groups of each unit are listed in ``doc/spec.rst``
+(Three-reference level).
