@@ -22,7 +22,7 @@ REFS3_MAKE = $(MAKE) LEVEL_SETTINGS=$(REFS3_SETTINGS) LEVEL_FILES="$(REFS3_SETTI
 	EARLY_OUT=build/signoff/rmsc_refs3-early EQ_DIR=build/refs3/equivalence IMAGE=$(REFS3_IMAGE)
 
 .PHONY: refs3-src refs3-synth refs3-floorplan refs3-place refs3-cts refs3-route refs3-finish refs3-gds refs3 \
-	refs3-function refs3-ci refs3-early refs3-equivalence refs3-checks refs3-trunk-selftest refs3-mutants refs3-image signoff-refs3
+	refs3-function refs3-ci refs3-early refs3-early-placed refs3-equivalence refs3-checks refs3-trunk-selftest refs3-mutants refs3-image signoff-refs3
 
 # patched copy of the RTL, the testbench and the design file
 refs3-src: $(REFS3_SRC)/design.json
@@ -52,10 +52,16 @@ refs3-function: refs3-src
 refs3-early: refs3-synth
 	signoff run $(REFS3_CONFIG) --early $(REFS3_NETLIST) --out build/signoff/rmsc_refs3-early -j $(SIGNOFF_JOBS)
 
-# lock, design and bench of the patched copy, its synthesis and the early sign-off
+# Constraints and taps of the placed design, with the scan chains stitched. It stands in for the
+# exception check of the early run on the synthesized netlist (signoff/pending).
+refs3-early-placed: refs3-place
+	signoff run $(REFS3_CONFIG) --early $(REFS3_PNR)/placed.def --out build/signoff/rmsc_refs3-early-placed -j $(SIGNOFF_JOBS)
+
+# lock, design and bench of the patched copy, its synthesis and the early sign-off of the synthesized
+# and the placed netlist
 refs3-ci: refs3-src $(GRADE_FILE)
 	signoff run $(REFS3_CONFIG) --only lock,design,bench --out build/signoff/rmsc_refs3-ci -j $(SIGNOFF_JOBS)
-	$(MAKE) refs3-early
+	$(MAKE) refs3-early refs3-early-placed
 
 # The final netlist against the patched RTL: the synthesized netlist against the RTL, then the
 # final netlist, whose registers take copies of their clock gates, against the synthesized one.

@@ -148,7 +148,12 @@ The RTL of release 1.0 is frozen at commit 7ff1109 (`runs/freeze.rst`), and
 the project's copies of `rtl/`, `tb/`, `design.json` and `tests/cases/` equal
 the locked ones. The locked `tb/pending` held one row, `*`; the project drops
 it, as the lock allows, and keeps its one list of open items in
-`signoff/pending`, which is empty. No limit in `signoff/rmsc.limits.toml` or
+`signoff/pending`. That holds one row, a fault of the sign-off command: on the
+synthesized netlist of `rmsc_refs3`, whose scan chains are not yet stitched,
+its early run requires the four scan-port exceptions to match a path, which
+its own help says it does not judge before stitching. CI therefore also runs
+the early sign-off on the placed DEF of `rmsc_refs3`, where they match
+(`make refs3-early-placed`). No limit in `signoff/rmsc.limits.toml` or
 `signoff/rmsc_refs3.limits.toml` misstates the requirements. The outline of
 `rmsc_refs3` is held by a goal in `signoff/rmsc_refs3.toml` until it joins
 the locked limits.
@@ -181,8 +186,8 @@ releases 1.1 and 1.2 the lock, design and bench checks of each patched copy
 with the unit and crossing checks at its count's width and their self-tests
 (`make eco1-ci eco2-ci`), and for `rmsc_refs3` the lock, design and bench
 checks of its patched copy, its synthesis and the early sign-off of the
-synthesized netlist (`make refs3-ci`). `.ci/run` runs three of these steps
-side by side.
+synthesized netlist and of its placed DEF (`make refs3-ci`). `.ci/run` runs
+three of these steps side by side, in about 15 minutes.
 
 | command | what it does |
 |---|---|
