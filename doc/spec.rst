@@ -783,7 +783,9 @@ whose flops span more than 30 um is cloned: its flops are halved along the
 longer side until each part spans 30 um or less, and each part gets its own
 gate with the same clock, enable and test enable. Each gate is then sized for
 its flops (ICGx4 up to 8, ICGx5 up to 16, ICGx8DC up to 32) and placed at
-their centre. The routed layout has 496 register gates. In mode ``func``
+their centre. The routed layout has 496 register gates. At the workload the
+block then takes 70.5 mW against 79.1 mW for the same RTL without gating
+through the same flow (``runs/refs3.rst``, estimates). In mode ``func``
 the gated flops are clocked later than the free-running ones by the gate's
 delay, which hold repair allows for.
 

@@ -171,3 +171,34 @@ coverage                 98.9% of lines, 98.0% of branches
 The clean-checkout release run of all four configurations, the hand-off of
 ``rmsc_refs3`` and its release bars were not run, and the routed DEFs of
 releases 1.1 and 1.2 were not rebuilt on the changed scripts of ``rmsc``.
+
+Power against the ungated design
+--------------------------------
+
+``make refs3-ungated-power`` builds release 1.2's RTL at three references,
+without register gating, with the same testbench, outline, settings and
+stages, and runs only the sign-off's power check on its routed layout (run
+u1). Both figures are the workload run of the testbench in mode ``func`` at
+TT, with the specification's SRAM figures added, and are estimates.
+
+==================================  ===============  ==========================
+figure                              ``rmsc_refs3``   ungated, same flow (u1)
+==================================  ===============  ==========================
+routed cells                        72,396           76,470
+flops behind a register gate        6,745 (62.4%)    0
+register clock gates in the layout  496              0
+power in all                        70.5 mW          79.1 mW
+SRAMs                               48.8 mW          48.9 mW
+flops                               7.6 mW           15.4 mW
+clock network                       4.9 mW           6.1 mW
+combinational logic                 9.1 mW           8.6 mW
+leakage                             1.9 mW           1.9 mW
+energy of the workload run          4,039 nJ         4,532 nJ
+==================================  ===============  ==========================
+
+Gating saves 8.6 mW, 11% of the block's power and 29% of the power outside the
+SRAMs, almost all of it in the flops' clock pins and the clock network. The
+comparison is between two netlists of the same RTL, gated and ungated, each
+synthesized and laid out by the same flow, and not one netlist with its gates
+held open. The ungated layout routed at 53.14%, over the band of the
+derivative's outline, which is immaterial to the comparison.

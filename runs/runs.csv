@@ -69,3 +69,4 @@ d4,e060d14,final,17.2,0.0,3.3,0,6,9679.4,70793,outline fixed at 242.784 x 151.74
 d5,36ae595,final,20.6,0.0,4.1,0,6,9788.7,72396,density 0.45 spreads the cells over the core; 229 clones and 496 register gates; 2001 hold cells; utilization 52.32%
 s1,36ae595,signoff,26.4,0.0,4.6,,0,9788.7,72396,sign-off of d5: 27 checks pass; crossings fail (shadow and held count moved into gated banks under new names) and record has no row; power 70.45 mW; IR 1.01% VDD 0.96% VSS; mutants 29 of 30 and 20 of 20; own checks pass but the floorplan check found 1 of 3 patch buffers through repair buffers
 s2,43cb7d6,signoff,26.4,0.0,4.6,,0,9788.7,72396,sign-off of d5 with --record: SIGNOFF PASS (28 checks); every own check of make signoff-refs3 passes; equivalence checker in two steps; 67 new-line mutants (47 killed 20 argued equivalent)
+u1,2d84821,signoff,15.2,0.0,5.9,,,10079.7,76470,power only: release 1.2 RTL at three references without register gating on the outline and flow of rmsc_refs3 (make refs3-ungated-power): 79.06 mW against 70.45 mW gated

@@ -88,7 +88,7 @@ estimates. Each level is flat, so the sign-off timing is already flat timing.
 | clock trunk on M6/M7 | at least 95%, root to the last buffer level | 99.1%, 0 buffers after a gate | 98.9% | 99.0% | 99.0% |
 | signal layers / supply layers | M1 to M7 / M8 and M9 | M2 to M7 / M1, M2 rails, M5 over the SRAMs, M7 straps, M8 and M9 mesh | same | same | same |
 | static IR drop, fed at the SoC bump array | at most 3% per rail | 1.01% VDD, 0.96% VSS (estimate) | 1.22%, 1.04% (estimate) | 1.20%, 1.04% | 1.11%, 1.18% |
-| power, workload activity | none stated | 70.5 mW (estimate) | 60.3 mW (estimate) | 60.3 mW | 67.5 mW |
+| power, workload activity | none stated | 70.5 mW against 79.1 mW ungated (estimates) | 60.3 mW (estimate) | 60.3 mW | 67.5 mW |
 | DRC, LVS, router markers | none | 0, pass, 6 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
 | frozen against the layout before | ports, pins, pin order, outline, placement | - | pass against 1.1, 0 moved, 153 removed as listed | pass against 1.0, 0 moved, 115 removed | - |
 | equivalence of the final netlist | with the patched RTL | proved by the sign-off; the checker proves synthesis against the RTL and the routed netlist against synthesis | proved (sign-off and the equivalence checker) | proved | proved |
@@ -123,8 +123,6 @@ mutants of the new lines. Open for release 2.0:
   (3a429875659a4a7831f5656100ad11e0) and routed DEF
   (1776b70684e85175883db74522eccb04) byte for byte; the routed DEFs of 1.1
   and 1.2 were not rebuilt on them yet.
-- The workload power of `rmsc_refs3` against the same RTL ungated
-  (`make refs3-ungated-power`) is in `runs/refs3.rst` once it has run.
 - The bench's twelve runs take 47 to 52 s on the gated RTL, over the 40 s
   that the sign-off command advises for its gate-level and mutant runs
   (`tests/bench.rst`).
