@@ -202,3 +202,22 @@ comparison is between two netlists of the same RTL, gated and ungated, each
 synthesized and laid out by the same flow, and not one netlist with its gates
 held open. The ungated layout routed at 53.14%, over the band of the
 derivative's outline, which is immaterial to the comparison.
+
+Hand-off on the working build
+-----------------------------
+
+``make handoff-2.0`` gathered the hand-off of ``rmsc_refs3`` from the layout
+and sign-off output of s2 (run h1): 81 files in ``build/handoff-2.0`` with
+their checksums. The pin check found the 670 north pins in the
+specification's order on M5, the west pins on M4 and M6 and the LEF's pins
+where the layout has them. The view check timed each port group through the
+SS and FF views against the routed block:
+
+.. code-block:: text
+
+   # func SS: ... tolerance 4 ps; largest difference at one port 2.6 ps (bayer_data[8] setup)
+   # func FF: ... tolerance 4 ps; largest difference at one port 4.0 ps (bayer_data[31] setup)
+
+The FF difference reaches the tolerance at one port of the Bayer outputs,
+whose flops sit behind register gates, against 3.1 ps in ``rmsc``. The
+hand-off of a release run has not been built.

@@ -70,3 +70,4 @@ d5,36ae595,final,20.6,0.0,4.1,0,6,9788.7,72396,density 0.45 spreads the cells ov
 s1,36ae595,signoff,26.4,0.0,4.6,,0,9788.7,72396,sign-off of d5: 27 checks pass; crossings fail (shadow and held count moved into gated banks under new names) and record has no row; power 70.45 mW; IR 1.01% VDD 0.96% VSS; mutants 29 of 30 and 20 of 20; own checks pass but the floorplan check found 1 of 3 patch buffers through repair buffers
 s2,43cb7d6,signoff,26.4,0.0,4.6,,0,9788.7,72396,sign-off of d5 with --record: SIGNOFF PASS (28 checks); every own check of make signoff-refs3 passes; equivalence checker in two steps; 67 new-line mutants (47 killed 20 argued equivalent)
 u1,2d84821,signoff,15.2,0.0,5.9,,,10079.7,76470,power only: release 1.2 RTL at three references without register gating on the outline and flow of rmsc_refs3 (make refs3-ungated-power): 79.06 mW against 70.45 mW gated
+h1,9fe3ebb,handoff,,,,,,,,make handoff-2.0 on the layout and sign-off output of s2: 81 files; pin check passes; view check 2.6 ps at SS and 4.0 ps at FF against a tolerance of 4 ps

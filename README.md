@@ -92,7 +92,7 @@ estimates. Each level is flat, so the sign-off timing is already flat timing.
 | DRC, LVS, router markers | none | 0, pass, 6 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
 | frozen against the layout before | ports, pins, pin order, outline, placement | - | pass against 1.1, 0 moved, 153 removed as listed | pass against 1.0, 0 moved, 115 removed | - |
 | equivalence of the final netlist | with the patched RTL | proved by the sign-off; the checker proves synthesis against the RTL and the routed netlist against synthesis | proved (sign-off and the equivalence checker) | proved | proved |
-| timing views against the block | within 4 ps a port group | not yet built | 3.1 ps at most (`make view-check`) | 3.1 ps | 3.1 ps |
+| timing views against the block | within 4 ps a port group | 2.6 ps at SS, 4.0 ps at FF (`make view-check-2.0`, run h1) | 3.1 ps at most (`make view-check`) | 3.1 ps | 3.1 ps |
 | coverage | 90% lines and branches | 98.9% lines, 98.0% branches | 99.0% lines, 98.1% branches | 99.0%, 98.1% | 99.0%, 98.0% |
 | mutants (sign-off draw) | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
 | mutants of the new lines | every one killed or argued equivalent | 47 killed, 20 argued equivalent of 67 | 36 of 36 | 39 of 40, one equivalent | - |
@@ -118,6 +118,9 @@ mutants of the new lines. Open for release 2.0:
   `build/` for `rmsc`, `rmsc_eco1`, `rmsc_eco2` and `rmsc_refs3`, then
   `make handoff-2.0`, `make view-check-2.0` and `--release` for `rmsc_refs3`
   on the same build. It takes about 3.5 hours and has not been run. The
+  hand-off and its view check were built on the working build (run h1), where
+  the FF view differs from the block by 4.0 ps at one Bayer output, at the
+  tolerance. The
   scripts of `rmsc` were changed for the derivative, and a rebuild of
   release 1.0 on the changed scripts gave its placed DEF
   (3a429875659a4a7831f5656100ad11e0) and routed DEF
