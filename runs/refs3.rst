@@ -169,8 +169,26 @@ coverage                 98.9% of lines, 98.0% of branches
 =======================  ========================================================
 
 The clean-checkout release run of all four configurations, the hand-off of
-``rmsc_refs3`` and its release bars were not run, and the routed DEFs of
-releases 1.1 and 1.2 were not rebuilt on the changed scripts of ``rmsc``.
+``rmsc_refs3`` and its release bars were not run in it.
+
+Released DEFs on the changed scripts
+------------------------------------
+
+The stages of ``rmsc`` now read a level's settings, macro script and clock
+gate steps when a level names them. In a worktree of its own, release 1.0 was
+placed and routed on the first of these changes (commit b455889), and
+``make start-def`` then rebuilt it from the clock tree on, and releases 1.1
+and 1.2 from their ECO plans, on commit 9fe3ebb (run v1):
+
+.. code-block:: text
+
+   start_def: build/pnr/placed.def rebuilt here   3a429875659a4a7831f5656100ad11e0
+   PASS: the rebuilt DEF equals the one built from 77825f1
+   PASS: the rebuilt DEF equals the one built from 5ba6bd6
+   PASS: the rebuilt DEF equals the one built from fca010a
+
+The placed DEF of 1.0 and the routed DEFs of 1.0, 1.1 and 1.2 are byte for
+byte those of their release runs.
 
 Power against the ungated design
 --------------------------------

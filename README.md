@@ -121,11 +121,10 @@ mutants of the new lines. Open for release 2.0:
   hand-off and its view check were built on the working build (run h1), where
   the FF view differs from the block by 4.0 ps at one Bayer output, at the
   tolerance. The
-  scripts of `rmsc` were changed for the derivative, and a rebuild of
-  release 1.0 on the changed scripts gave its placed DEF
-  (3a429875659a4a7831f5656100ad11e0) and routed DEF
-  (1776b70684e85175883db74522eccb04) byte for byte; the routed DEFs of 1.1
-  and 1.2 were not rebuilt on them yet.
+  scripts of `rmsc` were changed for the derivative, and a rebuild on the
+  changed scripts (run v1, commit 9fe3ebb) gave the placed DEF of 1.0
+  (3a429875659a4a7831f5656100ad11e0) and the routed DEFs of 1.0, 1.1 and 1.2
+  (1776b706..., cd24f5bc..., 687da868...) byte for byte.
 - The bench's twelve runs take 47 to 52 s on the gated RTL, over the 40 s
   that the sign-off command advises for its gate-level and mutant runs
   (`tests/bench.rst`).
