@@ -182,13 +182,13 @@ and 1.2 from their ECO plans, on commit 9fe3ebb (run v1):
 
 .. code-block:: text
 
-   start_def: build/pnr/placed.def rebuilt here   3a429875659a4a7831f5656100ad11e0
    PASS: the rebuilt DEF equals the one built from 77825f1
    PASS: the rebuilt DEF equals the one built from 5ba6bd6
    PASS: the rebuilt DEF equals the one built from fca010a
 
-The placed DEF of 1.0 and the routed DEFs of 1.0, 1.1 and 1.2 are byte for
-byte those of their release runs.
+The placed DEF of 1.0 from commit b455889 had the MD5 sum
+3a429875659a4a7831f5656100ad11e0 of run r4, and the routed DEFs of 1.0, 1.1
+and 1.2 are byte for byte those of their release runs.
 
 Power against the ungated design
 --------------------------------
