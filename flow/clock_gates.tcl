@@ -1,5 +1,17 @@
 # Register clock gates
 
+# pins that a clock gate drives, none for another cell or a gate taken off its SRAM
+proc gate_sinks {inst} {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return {}
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  return [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+}
+
 # Each register gate drives its flops with no buffer after it, so the tree stops at the gate.
 # Size each gate for its flops and move it to their centre. Returns the gates.
 proc place_register_gates {masters} {
@@ -7,19 +19,7 @@ proc place_register_gates {masters} {
   set db [ord::get_db]
   set gates {}
   foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend sinks $iterm
-      }
-    }
+    set sinks [gate_sinks $inst]
     if {![llength $sinks]} {
       continue
     }
@@ -93,14 +93,11 @@ proc split_register_gates {span_um} {
   set span [expr {round($span_um * [$block getDbUnitsPerMicron])}]
   set clones 0
   foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
+    set sinks [gate_sinks $inst]
+    if {![llength $sinks]} {
       continue
     }
     set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set sinks [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
     set groups [split_pins $sinks $span]
     foreach group [lrange $groups 1 end] {
       incr clones
