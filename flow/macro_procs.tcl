@@ -150,3 +150,24 @@ proc bank_columns {banks} {
   }
   return $columns
 }
+
+# Find the tile buffer and the patch buffers by the stream that writes them, and the vector
+# row buffer by its master. Returns the tile buffer, the patch buffers and the vector buffer.
+proc stream_buffers {by_master patch_count} {
+  set buffers [dict get $by_master fakeram_256x128]
+  set vectors [dict get $by_master fakeram_256x64]
+  set tile_buffer [macros_fed_by tile_data* fakeram_256x128 wd_in* 8]
+  set patch_buffers [macros_fed_by patch_data* fakeram_256x128 wd_in* 8]
+  if {[llength $tile_buffer] != 1 || [llength $patch_buffers] != $patch_count ||
+      [llength $buffers] != $patch_count + 1} {
+    error "macros: tile buffer {$tile_buffer} and patch buffers {$patch_buffers} not told apart"
+  }
+  if {[lsearch $patch_buffers $tile_buffer] >= 0} {
+    error "macros: $tile_buffer is fed by both tile and patch data"
+  }
+  if {[llength $vectors] != 1} {
+    error "macros: expected one vector row buffer, found [llength $vectors]"
+  }
+  return [list $tile_buffer $patch_buffers [lindex $vectors 0]]
+}
+

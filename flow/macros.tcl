@@ -10,22 +10,10 @@ set macro_top [expr {$core_y1 - $north_strip}]
 
 # sort macros by master
 set by_master [macros_by_master $macro_masters]
-set buffers [dict get $by_master fakeram_256x128]
 set banks [dict get $by_master fakeregfile_64x64]
-set vectors [dict get $by_master fakeram_256x64]
 
 # find the tile and patch buffers by the stream that writes them
-set tile_buffer [macros_fed_by tile_data* fakeram_256x128 wd_in* 8]
-set patch_buffers [macros_fed_by patch_data* fakeram_256x128 wd_in* 8]
-if {[llength $tile_buffer] != 1 || [llength $patch_buffers] != 2 || [llength $buffers] != 3} {
-  error "macros: tile buffer {$tile_buffer} and patch buffers {$patch_buffers} not told apart"
-}
-if {[lsearch $patch_buffers $tile_buffer] >= 0} {
-  error "macros: $tile_buffer is fed by both tile and patch data"
-}
-if {[llength $vectors] != 1} {
-  error "macros: expected one vector row buffer, found [llength $vectors]"
-}
+lassign [stream_buffers $by_master 2] tile_buffer patch_buffers vector
 
 # group window banks by the matcher that reads them
 set columns [bank_columns $banks]
@@ -58,7 +46,6 @@ foreach column $columns x [list $west_x $east_x] orient {MY R0} {
 }
 
 # vector row buffer between the matchers, flush with the south edge
-set vector [lindex $vectors 0]
 set vector_width [expr {[[$vector getMaster] getWidth] / double($dbu)}]
 set vector_x [expr {($west_x + $bank_width + $east_x - $vector_width) / 2.0}]
 if {$vector_x < $west_x + $bank_width} {

@@ -8,22 +8,10 @@ lassign [core_box] core_x0 core_y0 core_x1 core_y1
 set core_w [expr {$core_x1 - $core_x0}]
 set macro_top [expr {$core_y1 - $north_strip}]
 set by_master [macros_by_master $macro_masters]
-set buffers [dict get $by_master fakeram_256x128]
 set banks [dict get $by_master fakeregfile_64x64]
-set vectors [dict get $by_master fakeram_256x64]
 
 # find the tile and patch buffers by the stream that writes them
-set tile_buffer [macros_fed_by tile_data* fakeram_256x128 wd_in* 8]
-set patch_buffers [macros_fed_by patch_data* fakeram_256x128 wd_in* 8]
-if {[llength $tile_buffer] != 1 || [llength $patch_buffers] != $num_refs || [llength $buffers] != $num_refs + 1} {
-  error "macros: tile buffer {$tile_buffer} and patch buffers {$patch_buffers} not told apart"
-}
-if {[lsearch $patch_buffers $tile_buffer] >= 0} {
-  error "macros: $tile_buffer is fed by both tile and patch data"
-}
-if {[llength $vectors] != 1} {
-  error "macros: expected one vector row buffer, found [llength $vectors]"
-}
+lassign [stream_buffers $by_master $num_refs] tile_buffer patch_buffers vector
 
 # Order the patch buffers by reference, as the patch in pins and the fill read them.
 set patch_buffers [lsort -dictionary $patch_buffers]
@@ -74,7 +62,6 @@ foreach column $columns share $window_columns orient $window_orients {
 }
 
 # vector row buffer between the outer matchers, flush with the south edge
-set vector [lindex $vectors 0]
 set vector_width [expr {[[$vector getMaster] getWidth] / double($dbu)}]
 set vector_x [expr {([lindex $column_x 0] + $bank_width + [lindex $column_x end] - $vector_width) / 2.0}]
 put_macro [$vector getName] $vector_x $core_y0 R0
