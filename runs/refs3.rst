@@ -239,3 +239,10 @@ SS and FF views against the routed block:
 The FF difference reaches the tolerance at one port of the Bayer outputs,
 whose flops sit behind register gates, against 3.1 ps in ``rmsc``. The
 hand-off of a release run has not been built.
+
+Two later changes share code between the levels and were checked the same
+way: the clock gate procedures (the clock tree stage of ``rmsc_refs3``, rerun
+from placement in a worktree, wrote the same DEF, MD5 4eb63f50...) and the
+search for the stream buffers in both macro scripts (the placed DEFs of
+release 1.0 and of ``rmsc_refs3`` kept their sums 3a429875... and
+58d08223...). The later stages of ``rmsc`` do not read either change.
