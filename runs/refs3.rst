@@ -221,6 +221,13 @@ synthesized and laid out by the same flow, and not one netlist with its gates
 held open. The ungated layout routed at 53.14%, over the band of the
 derivative's outline, which is immaterial to the comparison.
 
+Release bars on the working build
+---------------------------------
+
+``signoff run signoff/rmsc_refs3.toml --release`` on the same layout and
+build (run s3) gave ``SIGNOFF PASS rmsc_refs3: 29 passed`` with the release
+bars in force, its figures within 2% of those recorded from s2, in 34 minutes.
+
 Hand-off on the working build
 -----------------------------
 

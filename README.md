@@ -98,7 +98,7 @@ estimates. Each level is flat, so the sign-off timing is already flat timing.
 | mutants of the new lines | every one killed or argued equivalent | 47 killed, 20 argued equivalent of 67 | 36 of 36 | 39 of 40, one equivalent | - |
 | scan chains | every chain shifts | 16 chains, 1,536 bits, 0 wrong | 16 chains, 1,536 bits, 0 wrong | same | same |
 | four-state reset | no control output unknown after reset | 95 of 95 | 95 of 95 | 95 of 95 | 95 of 95 |
-| release bars (`--release`) | nothing open | not yet run | pass (r4) | pass (on the build of r4) | pass (r1) |
+| release bars (`--release`) | nothing open | pass on the working build (s3) | pass (r4) | pass (on the build of r4) | pass (r1) |
 
 ## Status
 
@@ -120,7 +120,7 @@ mutants of the new lines. Open for release 2.0:
   on the same build. It takes about 3.5 hours and has not been run. The
   hand-off and its view check were built on the working build (run h1), where
   the FF view differs from the block by 4.0 ps at one Bayer output, at the
-  tolerance. The
+  tolerance, and the release bars passed there too (run s3). The
   scripts of `rmsc` were changed for the derivative, and a rebuild on the
   changed scripts (run v1, commit 9fe3ebb) gave the placed DEF of 1.0
   (3a429875659a4a7831f5656100ad11e0) and the routed DEFs of 1.0, 1.1 and 1.2
