@@ -73,3 +73,4 @@ u1,2d84821,signoff,15.2,0.0,5.9,,,10079.7,76470,power only: release 1.2 RTL at t
 h1,9fe3ebb,handoff,,,,,,,,make handoff-2.0 on the layout and sign-off output of s2: 81 files; pin check passes; view check 2.6 ps at SS and 4.0 ps at FF against a tolerance of 4 ps
 v1,9fe3ebb,route,,,,,,,,make start-def in a worktree on the changed scripts of rmsc (1.0 placed and routed earlier at b455889 and rebuilt from cts on): the routed DEFs of 1.0 1.1 and 1.2 equal 1776b706 cd24f5bc and 687da868 of their release runs
 s3,623084b,signoff,26.4,0.0,4.6,,0,9788.7,72396,release bars (--release) on the layout of d5 and the working build: SIGNOFF PASS with release true (29 checks; record within 2% of s2) in 34 min 36 s
+ci9,859ae79,place,35.8,0.0,-2.4,,,7881.7,59650,CI run in a clean clone with an empty HOME: make -k -j 3 ci passes in 15 min 2 s with the lock design bench and early checks of rmsc_refs3 (synthesized netlist under its tool row and placed DEF) and the placed DEF of 1.0 equal to r4's
