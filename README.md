@@ -21,10 +21,13 @@ buildable as they were, and their routed DEFs are unchanged by the work of
 release 2.0.
 
 **Release 2.0 is not yet released.** `rmsc_refs3` gave SIGNOFF PASS in run s2
-on the working build, with every own check of its layout passing, but the
-clean-checkout run of `make signoff` for all four configurations, its
-hand-off and its release bars have not been run (Status below). Its figures
-come from run s2 on the sources and configuration of commit 43cb7d6.
+on the working build, with every own check of its layout passing, and on that
+build its release bars passed (s3) and its hand-off was built (h1). The
+clean-checkout run of `make signoff` for all four configurations, with the
+hand-off and release bars on its build, has not been run (Status below). The
+figures of `rmsc_refs3` come from run s2 on the sources and configuration of
+commit 43cb7d6, whose layout and sign-off inputs are those of the current
+commit.
 
 ![Routed rmsc](doc/layout.png)
 
