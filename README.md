@@ -120,7 +120,7 @@ mutants of the new lines. Open for release 2.0:
 - The release run: one `make signoff` from a clean checkout with an empty
   `build/` for `rmsc`, `rmsc_eco1`, `rmsc_eco2` and `rmsc_refs3`, then
   `make handoff-2.0`, `make view-check-2.0` and `--release` for `rmsc_refs3`
-  on the same build. It takes about 3.5 hours and has not been run. The
+  on the same build. It takes about 4 hours and has not been run. The
   hand-off and its view check were built on the working build (run h1), where
   the FF view differs from the block by 4.0 ps at one Bayer output, at the
   tolerance, and the release bars passed there too (run s3). The
@@ -213,7 +213,9 @@ tool-specific command), OpenROAD, KLayout, Verilator and Python 3. `build/`
 holds every product, and each stage reruns only when the content of its
 inputs changes. From an empty `build/`, `make signoff` took 120 minutes for
 the three releases of `rmsc` and up to 36 GB, and `rmsc_refs3` adds about 15
-minutes of layout and 40 of sign-off and checks.
+minutes of layout, 40 of sign-off and checks and 30 for the mutants of its
+new lines (`make refs3-mutants`: 47 of 67 killed and 20 equivalent, in 29
+minutes on eight jobs).
 
 ## Documents
 
