@@ -10,12 +10,12 @@ it is an all-layer ECO, not a metal-only one.
 Release 1.0 rebuilt
 -------------------
 
-Run s1 rebuilt release 1.0 on this machine from an empty ``build/`` and
-signed it off again (SIGNOFF PASS, 29 checks, every own check passing). Run s2
+Run w1 rebuilt release 1.0 on this machine from an empty ``build/`` and
+signed it off again (SIGNOFF PASS, 29 checks, every own check passing). Run w2
 built the routed DEF from a clean checkout of 77825f1, the commit of release
 1.0. Both DEFs have the MD5 sum 1776b70684e85175883db74522eccb04, the sum that
 the request gives for a clean checkout of 4e9fafb. ``make start-def`` compares
-the rebuilt DEF with the sum of s2 in ``runs/rebuild_1.0.txt`` at every
+the rebuilt DEF with the sum of w2 in ``runs/rebuild_1.0.txt`` at every
 ``make signoff``.
 
 What the ECO changed

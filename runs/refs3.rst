@@ -5,7 +5,7 @@ Release 2.0: the three-reference level
 register clock gating (``eco/release-2.0``), through the layout stages of
 ``rmsc`` with its own settings (``flow/refs3_settings.tcl``) and macro script
 (``flow/refs3_macros.tcl``). The runs below decided its size, its clock gating
-in the layout and its floorplan. They are the rows d1 to d5 and s1 of
+in the layout and its floorplan. They are the rows d1 to d5 and q1 of
 ``runs.csv``.
 
 First synthesis
@@ -97,7 +97,7 @@ now sits under the output pins.
 Sign-off of d5
 --------------
 
-The first whole sign-off run of d5 (s1) passed 27 checks. Timing, slew, clock
+The first whole sign-off run of d5 (q1) passed 27 checks. Timing, slew, clock
 and port skew, power, IR drop, DRC, LVS, equivalence, the gate-level runs,
 coverage and mutants passed:
 
@@ -130,12 +130,12 @@ with 0 buffers after the 519 gates, SLVT 9.78%, utilization 52.32%, the IR
 map 7.1 mV (1.01%) on VDD and 6.7 mV (0.96%) on VSS at a window bank, and the
 row start 1.81%.
 
-Sign-off run s2
+Sign-off run q2
 ---------------
 
 With the crossing entries named by their banks, the floorplan check mended
 and the routed netlist proved in two steps, the whole sign-off of d5 was run
-again with ``--record`` on the inputs of commit 43cb7d6 (s2), and the level's
+again with ``--record`` on the inputs of commit 43cb7d6 (q2), and the level's
 figures went into ``runs/signoff.csv``:
 
 .. code-block:: text
@@ -155,7 +155,7 @@ minute each), the unit and crossing checks of the frame count at 32 bits and
 the 67 mutants of the new lines.
 
 =======================  ========================================================
-figure                   s2
+figure                   q2
 =======================  ========================================================
 setup, SS / TT / FF      +26.4 / +197.1 / +257.5 ps
 hold, FF / TT / SS       +4.6 / +12.7 / +20.2 ps
@@ -225,14 +225,14 @@ Release bars on the working build
 ---------------------------------
 
 ``signoff run signoff/rmsc_refs3.toml --release`` on the same layout and
-build (run s3) gave ``SIGNOFF PASS rmsc_refs3: 29 passed`` with the release
-bars in force, its figures within 2% of those recorded from s2, in 34 minutes.
+build (run q3) gave ``SIGNOFF PASS rmsc_refs3: 29 passed`` with the release
+bars in force, its figures within 2% of those recorded from q2, in 34 minutes.
 
 Hand-off on the working build
 -----------------------------
 
 ``make handoff-2.0`` gathered the hand-off of ``rmsc_refs3`` from the layout
-and sign-off output of s2 (run h1): 81 files in ``build/handoff-2.0`` with
+and sign-off output of q2 (run h1): 81 files in ``build/handoff-2.0`` with
 their checksums. The pin check found the 670 north pins in the
 specification's order on M5, the west pins on M4 and M6 and the LEF's pins
 where the layout has them. The view check timed each port group through the

@@ -46,8 +46,8 @@ c20,681e37c,route,16.5,0.0,7.3,6,4,8068.1,61427,as c19 with taps 50 um apart: 48
 c21,681e37c,signoff,,,,,,8030.7,60726,power and ir checks of c19 fed over all 35 M9 straps of each net instead of the bump array: 0.94% VDD and 0.80% VSS
 r1,77825f1,signoff,23.3,0.0,4.7,18,0,8030.7,60726,release run from a clean checkout with an empty build: make signoff (SIGNOFF PASS with 29 checks and the own checks) and make handoff; layout identical to c19
 ci4,0e6d602,place,35.8,0.0,-2.4,,,7881.7,59650,CI run in a clean clone with an empty HOME: function checks, grade derates, synthesis, placement, constraint and floorplan checks with self-tests, equivalence and early sign-off pass in 8 min 52 s
-s1,4e9fafb,signoff,23.3,0.0,4.7,18,0,8030.7,60726,release 1.0 rebuilt on this machine from an empty build: SIGNOFF PASS with 29 checks and every own check; routed DEF MD5 1776b70684e85175883db74522eccb04
-s2,77825f1,route,,,,,,8030.7,60726,routed DEF built from a clean checkout of 77825f1: MD5 1776b70684e85175883db74522eccb04, equal to s1's
+w1,4e9fafb,signoff,23.3,0.0,4.7,18,0,8030.7,60726,release 1.0 rebuilt on this machine from an empty build: SIGNOFF PASS with 29 checks and every own check; routed DEF MD5 1776b70684e85175883db74522eccb04
+w2,77825f1,route,,,,,,8030.7,60726,routed DEF built from a clean checkout of 77825f1: MD5 1776b70684e85175883db74522eccb04, equal to w1's
 x6,38f5b97,signoff,,,,,,7981.6,61307,working tree after 38f5b97: first full sign-off of the release 1.1 ECO: equivalence failed on 50 registers (a start net reused by name had inverted polarity) with the gate-level runs; 299 start cells moved and taps unfixed; twelve inputs without their port buffer
 x7,c9f1903,signoff,24.8,0.0,4.6,,0,7982.9,61287,ECO with start cells locked and reuse checked by function: every check passes but frozen (115 removed cells not yet listed) and record (no row for rmsc_eco1); utilization 52.81%; IR 1.20% VDD and 1.04% VSS
 x8,1196f79,signoff,24.8,0.0,4.6,,0,7982.9,61287,x7's layout signed off with --record to write the rows of rmsc_eco1 in runs/signoff.csv
@@ -67,10 +67,10 @@ d2,e060d14,final,28.7,0.0,0.8,0,6,9556.9,71163,first gated pass on 240.624 x 150
 d3,e060d14,final,17.5,0.0,4.4,0,6,9697.0,71383,gates cloned where their flops span over 30 um (168 clones) and sized ICGx4/ICGx5/ICGx8DC; 0 pins over the slew limit; 0 buffers after a gate; utilization 53.01% over the band
 d4,e060d14,final,17.2,0.0,3.3,0,6,9679.4,70793,outline fixed at 242.784 x 151.740 um (546 rows) from d3's area; density 0.56; utilization 52.00%; the east 7% of the core holds no cells
 d5,36ae595,final,20.6,0.0,4.1,0,6,9788.7,72396,density 0.45 spreads the cells over the core; 229 clones and 496 register gates; 2001 hold cells; utilization 52.32%
-s1,36ae595,signoff,26.4,0.0,4.6,,0,9788.7,72396,sign-off of d5: 27 checks pass; crossings fail (shadow and held count moved into gated banks under new names) and record has no row; power 70.45 mW; IR 1.01% VDD 0.96% VSS; mutants 29 of 30 and 20 of 20; own checks pass but the floorplan check found 1 of 3 patch buffers through repair buffers
-s2,43cb7d6,signoff,26.4,0.0,4.6,,0,9788.7,72396,sign-off of d5 with --record: SIGNOFF PASS (28 checks); every own check of make signoff-refs3 passes; equivalence checker in two steps; 67 new-line mutants (47 killed 20 argued equivalent)
+q1,36ae595,signoff,26.4,0.0,4.6,,0,9788.7,72396,sign-off of d5: 27 checks pass; crossings fail (shadow and held count moved into gated banks under new names) and record has no row; power 70.45 mW; IR 1.01% VDD 0.96% VSS; mutants 29 of 30 and 20 of 20; own checks pass but the floorplan check found 1 of 3 patch buffers through repair buffers
+q2,43cb7d6,signoff,26.4,0.0,4.6,,0,9788.7,72396,sign-off of d5 with --record: SIGNOFF PASS (28 checks); every own check of make signoff-refs3 passes; equivalence checker in two steps; 67 new-line mutants (47 killed 20 argued equivalent)
 u1,2d84821,signoff,15.2,0.0,5.9,,,10079.7,76470,power only: release 1.2 RTL at three references without register gating on the outline and flow of rmsc_refs3 (make refs3-ungated-power): 79.06 mW against 70.45 mW gated
-h1,9fe3ebb,handoff,,,,,,,,make handoff-2.0 on the layout and sign-off output of s2: 81 files; pin check passes; view check 2.6 ps at SS and 4.0 ps at FF against a tolerance of 4 ps
+h1,9fe3ebb,handoff,,,,,,,,make handoff-2.0 on the layout and sign-off output of q2: 81 files; pin check passes; view check 2.6 ps at SS and 4.0 ps at FF against a tolerance of 4 ps
 v1,9fe3ebb,route,,,,,,,,make start-def in a worktree on the changed scripts of rmsc (1.0 placed and routed earlier at b455889 and rebuilt from cts on): the routed DEFs of 1.0 1.1 and 1.2 equal 1776b706 cd24f5bc and 687da868 of their release runs
-s3,623084b,signoff,26.4,0.0,4.6,,0,9788.7,72396,release bars (--release) on the layout of d5 and the working build: SIGNOFF PASS with release true (29 checks; record within 2% of s2) in 34 min 36 s
+q3,623084b,signoff,26.4,0.0,4.6,,0,9788.7,72396,release bars (--release) on the layout of d5 and the working build: SIGNOFF PASS with release true (29 checks; record within 2% of q2) in 34 min 36 s
 ci9,859ae79,place,35.8,0.0,-2.4,,,7881.7,59650,CI run in a clean clone with an empty HOME: make -k -j 3 ci passes in 15 min 2 s with the lock design bench and early checks of rmsc_refs3 (synthesized netlist under its tool row and placed DEF) and the placed DEF of 1.0 equal to r4's
