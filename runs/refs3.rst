@@ -245,7 +245,7 @@ SS and FF views against the routed block:
 
 The FF difference reaches the tolerance at one port of the Bayer outputs,
 whose flops sit behind register gates, against 3.1 ps in ``rmsc``. The
-hand-off of a release run has not been built.
+release run r5 gave the same two figures (``runs/release.rst``).
 
 Two later changes share code between the levels and were checked the same
 way: the clock gate procedures (the clock tree stage of ``rmsc_refs3``, rerun

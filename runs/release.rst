@@ -258,3 +258,136 @@ configuration after the other:
 
 Each ``report.json`` gives the verdict PASS with ``release`` true. These are
 the first release bars of release 1.1, which run r3 did not apply.
+
+Release 2.0
+-----------
+
+Release 2.0 adds the three-reference level ``rmsc_refs3`` (``runs/refs3.rst``)
+and leaves the three releases of ``rmsc`` as they were. Run r5 built all four
+configurations from a clean checkout of ca63cdb with an empty ``build/``:
+
+.. code-block:: text
+
+   make signoff        208 min 31 s, from synthesis of the four configurations to the own checks of each layout
+   make handoff-2.0    1 min 48 s, the hand-off of rmsc_refs3 into build/handoff-2.0/ (81 files)
+   make view-check-2.0 the timing views against the block, built within make handoff-2.0
+   signoff run signoff/rmsc_refs3.toml --release --out build/signoff/rmsc_refs3-release
+
+``make signoff`` gave SIGNOFF PASS for ``rmsc`` (29 checks), ``rmsc_eco1``
+(30), ``rmsc_eco2`` (30) and ``rmsc_refs3`` (29), and every own check passed
+on the four layouts. The sign-off figures of the three layouts of ``rmsc``
+equal those of the working build's runs, the bench's time aside, and the
+routed DEFs of 1.0, 1.1 and 1.2 came out with the sums of their release runs:
+
+.. code-block:: text
+
+   start_def: build/pnr/final.def rebuilt here        1776b70684e85175883db74522eccb04
+   start_def: build/eco1/pnr/final.def rebuilt here   cd24f5bcabc250bbd16856c9115a1b52
+   start_def: build/eco2/pnr/final.def rebuilt here   687da86814d27d9079306ef2c588d6ef
+
+The DEF of ``rmsc_refs3`` came out byte for byte the same as that of run d5
+on the working build (MD5 f94ebf7b1855b889c7a414c73499e3fe, placed DEF
+58d08223dcdca86e650cd3d6d0f1756a), so ``doc/layout_refs3.png``, drawn from d5,
+shows the released layout. Every figure of its sign-off equals that of run q2
+but the bench's time (49.5 s against 52.5 s), and the record check passed 26
+of 26 items.
+
+=====  ===============  ======  ======  =======  ===  ========  ======  ======
+run    configuration    WNS ps  TNS ps  hold ps  DRC  area um2  cells   util
+=====  ===============  ======  ======  =======  ===  ========  ======  ======
+r5     ``rmsc``         23.3    0.0     4.7      0    8,030.7   60,726  52.98%
+r5     ``rmsc_eco1``    24.8    0.0     4.6      0    7,982.9   61,287  52.81%
+r5     ``rmsc_eco2``    24.8    0.0     4.6      0    8,009.5   61,516  52.91%
+r5     ``rmsc_refs3``   26.4    0.0     4.6      0    9,788.7   72,396  52.32%
+=====  ===============  ======  ======  =======  ===  ========  ======  ======
+
+The flow's own stages of ``rmsc_refs3`` read:
+
+.. code-block:: text
+
+   floorplan: die 242.784 x 151.740 um (1.6000:1), core 238.464 x 147.420 um, 546 rows of 4416 sites
+   place: setup WNS 18.8 ps, TNS 0.0 ps, hold WNS -4.5 ps, 69174 cells, 9384.0 um2
+   cts: 229 register clock gates cloned for flops more than 30 um apart
+   cts: 496 register clock gates sized and placed at their flops
+   cts: 2001 cells added by hold repair, 122 of them in front of SRAM inputs
+   cts: setup WNS 7.5 ps, TNS 0.0 ps, hold WNS 5.8 ps, TNS 0.0 ps, 72317 cells, 9783.9 um2
+   groute: 0 gcell edges short of tracks, 2 over the adjusted capacity
+   route: 0 antenna violations, 6 routing markers
+   final: setup WNS 20.6 ps, TNS 0.0 ps, hold WNS 4.1 ps, TNS 0.0 ps, 72396 cells, 9788.7 um2
+
+Sign-off lines of ``rmsc_refs3``:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 272 s
+           note: the runs took 50 s in all; over 40 s makes gatesim and mutants slow
+   PASS  equiv        6 of 6 items passed, 404 s
+   PASS  slack        36 of 36 items passed, 515 s
+   PASS  ir           2 of 2 items passed, 1709 s
+   PASS  drc          3 of 3 items passed, 1721 s
+   PASS  mutants      2 of 2 items passed, 1838 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS rmsc_refs3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   setup/func/SS 0.026356 ns (at least 0), wpl_ready to u_white_packer.wpl_valid$_DFF_P_/D
+   hold/func/FF 0.004642 ns (at least 0), g_ref[2].u_matcher.samples[47]$_DFF_P_/QN to g_ref[2].u_matcher.samples[61]$_DFF_P_/SI
+   setup/shift/SS 1.3662 ns (at least 0), rst_n to u_bayer_packer.pix_full$_DFF_P_/D
+   drop/VDD 1.0074 % (at most 3), 7.05 mV at g_window[1].u_bank.u_bank (49.27, 96.624)
+   drop/VSS 0.96386 % (at most 3), 6.75 mV at g_window[1].u_bank.u_bank (49.27, 96.624)
+   mutants: all 29 of 30 caught (2 others proved equivalent); control 20 of 20 caught
+
+The own checks of ``make signoff-refs3`` passed:
+
+.. code-block:: text
+
+   PASS: utilization 52.32% of the core, target 52% within one point
+   PASS: 14 macros, 14 expected for NUM_REFS = 3
+   PASS: window banks stand in 3 columns of [3, 3, 3]
+   PASS: 670 north pins in the order of flow/north_pins.txt
+   PASS: 10804 of 10804 scan flops on the 16 chains, each once
+   trunk: 519 clock gates, 0 buffers after a gate
+   PASS: trunk share 99.1%
+   scan: 1536 bits checked on 16 chains, 0 wrong
+   fourstate: 95 passed, 0 failed
+   vt_share: PASS: SLVT is 9.78 % of 72396 cells, at most 32 %
+   grade_derates: 30 passed, 0 failed
+   drop_map: VDD worst 7.1 mV (1.01%) at g_window[1].u_bank.u_bank (49.27, 96.62) um, 32.5 um from the bump at (25, 75)
+   startup_cost: a row of 120 blocks takes 30720 cycles, so a start costs 1.81%
+   selftest: the trunk check failed the buffer after a clock gate, as it must
+   47 of 67 mutants killed, 20 equivalent, in 1743 s
+   crossing: 680 runs, 0 failed
+
+The equivalence checker proved the synthesized netlist equal to the patched
+RTL and the routed netlist equal to the synthesized one, with the cloned
+gates allowed (``make refs3-equivalence``), and the unit check of the frame
+count passed 22 frames at 32 bits.
+
+``make handoff-2.0`` checked the pin order against the interface tables and
+compared the views with the block:
+
+.. code-block:: text
+
+   pins: 0 failed
+   compare: func SS, 12 group checks, largest port difference 2.6 ps (bayer_data[8] setup), 0 failed at a tolerance of 4 ps
+   compare: func FF, 12 group checks, largest port difference 4.0 ps (bayer_data[31] setup), 0 failed at a tolerance of 4 ps
+
+The FF difference lies at the tolerance, as on the working build (run h1).
+
+Release bars
+~~~~~~~~~~~~
+
+The release bars of ``rmsc_refs3`` ran on the same build:
+
+.. code-block:: text
+
+   signoff run signoff/rmsc_refs3.toml --release   29 min 4 s
+   SIGNOFF PASS rmsc_refs3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its ``report.json`` gives the verdict PASS with ``release`` true. Those of the
+three releases of ``rmsc`` passed in runs r1 and r4 on the same layouts.
+
+The early sign-off on the synthesized netlist of ``rmsc_refs3`` was run again
+on the working build with the same sign-off command (1.6d) while r5 ran
+(``make refs3-early``). It still requires the
+four scan-port exceptions to match a path before the chains are stitched, so
+the row in ``signoff/pending`` stays.

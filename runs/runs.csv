@@ -21,7 +21,7 @@ b9,ca9e516,signoff,23.2,0.0,0.4,0,0,7993.9,60396,44764-cell netlist and the whol
 b10,ca9e516,route,18.5,0.0,1.5,0,4,8000.8,60769,rst_n buffered and port buffers kept; sign-off slack and electrical pass; utilization 52.86%
 b11,7ff1109,signoff,19.6,0.0,2.5,0,0,8018.5,60409,whole sign-off of the flow of b10 on the 44518-cell netlist with the bump array as IR sources: 27 checks pass; IR drop 8.85% on VDD and 7.95% on VSS against 3% and no runs/signoff.csv row
 b12,d42393d,signoff,19.6,0.0,2.5,0,0,8018.5,60409,whole sign-off with IR fed at the SoC bump array and --record: 27 checks pass; ir open at 8.9% VDD and 7.9% VSS; utilization 52.9%
-ci3,5aef657,place,34.7,0.0,-2.4,,,7844.7,58334,CI run in a clean clone: function checks, grade derates 30 of 30, start-up 1.27%, four-state 95 of 95, placement, floorplan and constraint checks, equivalence and early sign-off all pass
+ci3,5aef657,place,34.7,0.0,-2.4,,,7844.7,58334,"CI run in a clean clone: function checks, grade derates 30 of 30, start-up 1.27%, four-state 95 of 95, placement, floorplan and constraint checks, equivalence and early sign-off all pass"
 c1,a8f6f41,route,27.0,0.0,3.0,63,4,7985.6,60017,frozen outline and the M7 stack grid with M8-M9 mesh at density 0.90: utilization 52.82% and the east fifth of the core nearly empty
 c2,a8f6f41,route,17.1,0.0,-1.0,106,4,8093.2,61351,as c1 at density 0.60: IR at the bump array 1.16% VDD and 0.89% VSS (power and ir checks); utilization 53.21%
 c3,a8f6f41,place,35.8,0.0,-2.4,,,7881.7,59650,as c1 at density 0.70; packers under their pins; stopped before the tree
@@ -45,9 +45,9 @@ c19,681e37c,signoff,23.3,0.0,4.7,18,0,8030.7,60726,whole sign-off with --record:
 c20,681e37c,route,16.5,0.0,7.3,6,4,8068.1,61427,as c19 with taps 50 um apart: 481 fewer taps but 564 SRAM hold cells against 92 and utilization 53.05%; not taken
 c21,681e37c,signoff,,,,,,8030.7,60726,power and ir checks of c19 fed over all 35 M9 straps of each net instead of the bump array: 0.94% VDD and 0.80% VSS
 r1,77825f1,signoff,23.3,0.0,4.7,18,0,8030.7,60726,release run from a clean checkout with an empty build: make signoff (SIGNOFF PASS with 29 checks and the own checks) and make handoff; layout identical to c19
-ci4,0e6d602,place,35.8,0.0,-2.4,,,7881.7,59650,CI run in a clean clone with an empty HOME: function checks, grade derates, synthesis, placement, constraint and floorplan checks with self-tests, equivalence and early sign-off pass in 8 min 52 s
+ci4,0e6d602,place,35.8,0.0,-2.4,,,7881.7,59650,"CI run in a clean clone with an empty HOME: function checks, grade derates, synthesis, placement, constraint and floorplan checks with self-tests, equivalence and early sign-off pass in 8 min 52 s"
 w1,4e9fafb,signoff,23.3,0.0,4.7,18,0,8030.7,60726,release 1.0 rebuilt on this machine from an empty build: SIGNOFF PASS with 29 checks and every own check; routed DEF MD5 1776b70684e85175883db74522eccb04
-w2,77825f1,route,,,,,,8030.7,60726,routed DEF built from a clean checkout of 77825f1: MD5 1776b70684e85175883db74522eccb04, equal to w1's
+w2,77825f1,route,,,,,,8030.7,60726,"routed DEF built from a clean checkout of 77825f1: MD5 1776b70684e85175883db74522eccb04, equal to w1's"
 x6,38f5b97,signoff,,,,,,7981.6,61307,working tree after 38f5b97: first full sign-off of the release 1.1 ECO: equivalence failed on 50 registers (a start net reused by name had inverted polarity) with the gate-level runs; 299 start cells moved and taps unfixed; twelve inputs without their port buffer
 x7,c9f1903,signoff,24.8,0.0,4.6,,0,7982.9,61287,ECO with start cells locked and reuse checked by function: every check passes but frozen (115 removed cells not yet listed) and record (no row for rmsc_eco1); utilization 52.81%; IR 1.20% VDD and 1.04% VSS
 x8,1196f79,signoff,24.8,0.0,4.6,,0,7982.9,61287,x7's layout signed off with --record to write the rows of rmsc_eco1 in runs/signoff.csv
@@ -74,3 +74,4 @@ h1,9fe3ebb,handoff,,,,,,,,make handoff-2.0 on the layout and sign-off output of 
 v1,9fe3ebb,route,,,,,,,,make start-def in a worktree on the changed scripts of rmsc (1.0 placed and routed earlier at b455889 and rebuilt from cts on): the routed DEFs of 1.0 1.1 and 1.2 equal 1776b706 cd24f5bc and 687da868 of their release runs
 q3,623084b,signoff,26.4,0.0,4.6,,0,9788.7,72396,release bars (--release) on the layout of d5 and the working build: SIGNOFF PASS with release true (29 checks; record within 2% of q2) in 34 min 36 s
 ci9,859ae79,place,35.8,0.0,-2.4,,,7881.7,59650,CI run in a clean clone with an empty HOME: make -k -j 3 ci passes in 15 min 2 s with the lock design bench and early checks of rmsc_refs3 (synthesized netlist under its tool row and placed DEF) and the placed DEF of 1.0 equal to r4's
+r5,ca63cdb,signoff,26.4,0.0,4.6,2,0,9788.7,72396,release run of 2.0 from a clean checkout: make signoff in 208 min 31 s gave SIGNOFF PASS for rmsc (29 checks) rmsc_eco1 (30) rmsc_eco2 (30) and rmsc_refs3 (29) with every own check on the four layouts; DEFs of 1.0 1.1 and 1.2 equal their release sums and that of rmsc_refs3 equals d5's (f94ebf7b); make handoff-2.0 81 files with views 2.6 ps SS and 4.0 ps FF from the block; --release for rmsc_refs3 passes in 29 min 4 s
