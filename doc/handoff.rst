@@ -15,15 +15,16 @@ and ``make handoff-1.0`` gather the same items of releases 1.1 and 1.0 into
 gathers the same items of ``rmsc_refs3`` from ``build/refs3`` and the output
 of ``signoff/rmsc_refs3.toml`` into ``build/handoff-2.0/``, and
 ``make view-check-2.0`` checks its views. The files keep the names of
-``rmsc``, whose module name the derivative keeps. The hand-off of release 2.0
-has not been built from a release run yet.
+``rmsc``, whose module name the derivative keeps.
 
 Items
 -----
 
-The items of release 1.2 come from the release run r4, built from a clean
-checkout with an empty ``build/`` (``runs/release.rst``). Those of release 1.1
-came from run r3 and those of release 1.0 from run r1.
+The items of release 2.0 come from the release run r5, built from a clean
+checkout with an empty ``build/`` (``runs/release.rst``): 81 files, with the
+pin order checked and the views within 2.6 ps of the block at SS and 4.0 ps at
+FF. Those of release 1.2 come from run r4, those of release 1.1 from run r3
+and those of release 1.0 from run r1.
 
 ====================================  =========================================  ======================================
 item                                  file in ``build/handoff/``                 built by

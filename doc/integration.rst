@@ -360,8 +360,8 @@ Three-reference level
 ``rmsc_refs3`` has the ports, pin order, pin layers, clocks, resets, modes,
 budgets, scan chains and registers of ``rmsc``, with the differences of
 ``doc/interface.rst`` (Three references). Its module is still ``rmsc``. The
-figures below come from its sign-off run q2 (``runs/refs3.rst``) and are not
-yet those of a release run.
+figures below come from the release run r5 of release 2.0
+(``runs/release.rst``).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -402,7 +402,7 @@ The bump array of ``rmsc`` continues over the larger die: one bump per rail
 every 50 um, VDD at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 25 + 50j)
 um, which gives 15 bumps of VDD and 12 of VSS over the die
 (``signoff/rmsc_refs3_bumps.toml``). Fed there, the worst static drop in run
-q2 is 7.1 mV (1.01%) on VDD and 6.7 mV (0.96%) on VSS, both at the pins of
+r5 is 7.1 mV (1.01%) on VDD and 6.7 mV (0.96%) on VSS, both at the pins of
 window bank 1, an estimate. The workload power is 70.5 mW at TT, 48.8 mW of
 it the fourteen SRAMs (32.5 mW of that the specification's figures added to
 each instance), and 4.9 mW the clock network.

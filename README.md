@@ -13,21 +13,17 @@ camera module's higher grade: the same RTL with `NUM_REFS` = 3 and register
 clock gating, with 14 SRAM macros on an outline of its own. It is a second
 flat level and the work of release 2.0.
 
-The current release of `rmsc` is **release 1.2**, commit fca010a, signed off
-by run r4 from a clean checkout with an empty `build/`. Release 1.2 is a
-functional ECO on the routed database of release 1.1 (commit 5ba6bd6), which
-is itself an ECO on release 1.0 (commit 77825f1). Both earlier releases stay
-buildable as they were, and their routed DEFs are unchanged by the work of
-release 2.0.
+The current release is **release 2.0**, commit ca63cdb, signed off by run r5
+from a clean checkout with an empty `build/`: one `make signoff` gave
+SIGNOFF PASS for `rmsc`, `rmsc_eco1`, `rmsc_eco2` and `rmsc_refs3`, with every
+own check passing on the four layouts, and the hand-off, view check and
+release bars of `rmsc_refs3` passed on the same build (`runs/release.rst`).
 
-**Release 2.0 is not yet released.** `rmsc_refs3` gave SIGNOFF PASS in run s2
-on the working build, with every own check of its layout passing, and on that
-build its release bars passed (s3) and its hand-off was built (h1). The
-clean-checkout run of `make signoff` for all four configurations, with the
-hand-off and release bars on its build, has not been run (Status below). The
-figures of `rmsc_refs3` come from run s2 on the sources and configuration of
-commit 43cb7d6, whose layout and sign-off inputs are those of the current
-commit.
+The current release of `rmsc` is still **release 1.2**, commit fca010a, a
+functional ECO on the routed database of release 1.1 (commit 5ba6bd6), which
+is itself an ECO on release 1.0 (commit 77825f1). Run r5 rebuilt all three
+from the scripts of release 2.0, and their routed DEFs came out byte for byte
+as released.
 
 ![Routed rmsc](doc/layout.png)
 
@@ -68,13 +64,14 @@ and routed cell origins in the specification (`runs/eco1.rst`).
 
 ## Targets and results
 
-Figures of `rmsc_refs3` come from its sign-off run s2 and the own checks of
-its layout (`runs/refs3.rst`). Those of release 1.2 come from the release run
-r4 unless the row names another run; release 1.1's are from r3 and release
-1.0's from r1. Power and IR figures rest on abstract SRAM models and are
-estimates. Each level is flat, so the sign-off timing is already flat timing.
+Figures of release 2.0 come from the release run r5, its sign-off of
+`rmsc_refs3` and the own checks of that layout (`runs/release.rst`). Those of
+release 1.2 come from the release run r4 unless the row names another run;
+release 1.1's are from r3 and release 1.0's from r1. Run r5 gave the same
+sign-off figures for the three layouts of `rmsc`, the bench's time aside.
+Power and IR figures rest on abstract SRAM models and are estimates. Each level is flat, so the sign-off timing is already flat timing.
 
-| target | limit | `rmsc_refs3` (s2) | release 1.2 (r4) | release 1.1 (r3) | release 1.0 (r1) |
+| target | limit | release 2.0, `rmsc_refs3` (r5) | release 1.2 (r4) | release 1.1 (r3) | release 1.0 (r1) |
 |---|---|---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C with OCV and aging | 909 ps, slack >= 0 | +26.4 ps (TT +197, FF +257) | +24.8 ps (TT +198, FF +266) | +24.8 ps (TT +199, FF +266) | +23.3 ps (TT +208, FF +275) |
 | hold at FF with the clock aging derate | slack >= 0 | +4.6 ps | +4.6 ps | +4.6 ps | +4.7 ps |
@@ -91,43 +88,38 @@ estimates. Each level is flat, so the sign-off timing is already flat timing.
 | clock trunk on M6/M7 | at least 95%, root to the last buffer level | 99.1%, 0 buffers after a gate | 98.9% | 99.0% | 99.0% |
 | signal layers / supply layers | M1 to M7 / M8 and M9 | M2 to M7 / M1, M2 rails, M5 over the SRAMs, M7 straps, M8 and M9 mesh | same | same | same |
 | static IR drop, fed at the SoC bump array | at most 3% per rail | 1.01% VDD, 0.96% VSS (estimate) | 1.22%, 1.04% (estimate) | 1.20%, 1.04% | 1.11%, 1.18% |
-| power, workload activity | none stated | 70.5 mW against 79.1 mW ungated (estimates) | 60.3 mW (estimate) | 60.3 mW | 67.5 mW |
+| power, workload activity | none stated | 70.5 mW, against 79.1 mW ungated in run u1 (estimates) | 60.3 mW (estimate) | 60.3 mW | 67.5 mW |
 | DRC, LVS, router markers | none | 0, pass, 6 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
 | frozen against the layout before | ports, pins, pin order, outline, placement | - | pass against 1.1, 0 moved, 153 removed as listed | pass against 1.0, 0 moved, 115 removed | - |
 | equivalence of the final netlist | with the patched RTL | proved by the sign-off; the checker proves synthesis against the RTL and the routed netlist against synthesis | proved (sign-off and the equivalence checker) | proved | proved |
-| timing views against the block | within 4 ps a port group | 2.6 ps at SS, 4.0 ps at FF (`make view-check-2.0`, run h1) | 3.1 ps at most (`make view-check`) | 3.1 ps | 3.1 ps |
+| timing views against the block | within 4 ps a port group | 2.6 ps at SS, 4.0 ps at FF (`make view-check-2.0`) | 3.1 ps at most (`make view-check`) | 3.1 ps | 3.1 ps |
 | coverage | 90% lines and branches | 98.9% lines, 98.0% branches | 99.0% lines, 98.1% branches | 99.0%, 98.1% | 99.0%, 98.0% |
 | mutants (sign-off draw) | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
 | mutants of the new lines | every one killed or argued equivalent | 47 killed, 20 argued equivalent of 67 | 36 of 36 | 39 of 40, one equivalent | - |
 | scan chains | every chain shifts | 16 chains, 1,536 bits, 0 wrong | 16 chains, 1,536 bits, 0 wrong | same | same |
 | four-state reset | no control output unknown after reset | 95 of 95 | 95 of 95 | 95 of 95 | 95 of 95 |
-| release bars (`--release`) | nothing open | pass on the working build (s3) | pass (r4) | pass (on the build of r4) | pass (r1) |
+| release bars (`--release`) | nothing open | pass (r5) | pass (r4) | pass (on the build of r4) | pass (r1) |
 
 ## Status
 
-Release 1.2 of `rmsc` is **signed off** by the release run r4 (`runs/release.rst`):
-`make signoff` on a clean checkout of fca010a gave SIGNOFF PASS for `rmsc`,
-`rmsc_eco1` and `rmsc_eco2`, every own check passed on the three layouts, and
-`make handoff`, `make view-check` and the release bars passed.
+Release 2.0 is **signed off** by the release run r5 (`runs/release.rst`):
+`make signoff` on a clean checkout of ca63cdb took 208 minutes and gave
+SIGNOFF PASS for `rmsc` (29 checks), `rmsc_eco1` (30), `rmsc_eco2` (30) and
+`rmsc_refs3` (29). Every own check passed on the four layouts, among them for
+`rmsc_refs3` the floorplan and scan targets, the trunk with 0 buffers after a
+gate, utilization, scan shift through all 16 chains, four-state reset, SLVT,
+grade derates, drop map, row start-up, the two-step equivalence proof, the
+unit and crossing checks of the frame count and the mutants of the new lines.
+The routed DEFs of 1.0, 1.1 and 1.2 kept their release sums. On the same
+build, `make handoff-2.0` and its view check passed, and so did the release
+bars of `rmsc_refs3`. Release 1.2 of `rmsc` was signed off by run r4 in the
+same way.
 
-`rmsc_refs3` gave **SIGNOFF PASS** (28 checks) in run s2 on the working build,
-and every own check of its layout passed: floorplan and scan targets, trunk
-with 0 buffers after a gate, utilization, scan shift through all 16 chains,
-four-state reset, SLVT, grade derates, drop map, row start-up, the two-step
-equivalence proof, the unit and crossing checks of the frame count and the
-mutants of the new lines. Open for release 2.0:
+Open for release 2.0:
 
-- The release run: one `make signoff` from a clean checkout with an empty
-  `build/` for `rmsc`, `rmsc_eco1`, `rmsc_eco2` and `rmsc_refs3`, then
-  `make handoff-2.0`, `make view-check-2.0` and `--release` for `rmsc_refs3`
-  on the same build. It takes about 4 hours and has not been run. The
-  hand-off and its view check were built on the working build (run h1), where
-  the FF view differs from the block by 4.0 ps at one Bayer output, at the
-  tolerance, and the release bars passed there too (run s3). The
-  scripts of `rmsc` were changed for the derivative, and a rebuild on the
-  changed scripts (run v1, commit 9fe3ebb) gave the placed DEF of 1.0
-  (3a429875659a4a7831f5656100ad11e0) and the routed DEFs of 1.0, 1.1 and 1.2
-  (1776b706..., cd24f5bc..., 687da868...) byte for byte.
+- The FF timing view of `rmsc_refs3` differs from the block by 4.0 ps at one
+  Bayer output (`bayer_data[31]` setup), at the 4 ps tolerance of the view
+  check.
 - The bench's twelve runs take 47 to 52 s on the gated RTL, over the 40 s
   that the sign-off command advises for its gate-level and mutant runs
   (`tests/bench.rst`).
@@ -174,7 +166,7 @@ signs it off with `signoff/rmsc_refs3.toml` and runs its own checks, and
 `make start-def` checks that the rebuilt DEFs of 1.0, 1.1 and 1.2 equal those
 of their release runs (`runs/rebuild_1.0.txt`, `runs/rebuild_1.1.txt`,
 `runs/rebuild_1.2.txt`). To build exactly the files of a release, check out
-its commit: 77825f1 for 1.0, 5ba6bd6 for 1.1, fca010a for 1.2.
+its commit: 77825f1 for 1.0, 5ba6bd6 for 1.1, fca010a for 1.2, ca63cdb for 2.0.
 
 ## Building and testing
 
@@ -211,11 +203,11 @@ You need the installed sign-off command `signoff`, which is the project's
 sign-off, the tools named in `tools/README.rst` (which holds every
 tool-specific command), OpenROAD, KLayout, Verilator and Python 3. `build/`
 holds every product, and each stage reruns only when the content of its
-inputs changes. From an empty `build/`, `make signoff` took 120 minutes for
-the three releases of `rmsc` and up to 36 GB, and `rmsc_refs3` adds about 15
-minutes of layout, 40 of sign-off and checks and 30 for the mutants of its
-new lines (`make refs3-mutants`: 47 of 67 killed and 20 equivalent, in 29
-minutes on eight jobs).
+inputs changes. From an empty `build/`, `make signoff` took 208 minutes for
+the four configurations in run r5 and needs up to 36 GB. Of that, `rmsc_refs3`
+takes about 15 minutes of layout, 40 of sign-off and checks and 30 for the
+mutants of its new lines (`make refs3-mutants`: 47 of 67 killed and 20
+equivalent, in 29 minutes on eight jobs).
 
 ## Documents
 
