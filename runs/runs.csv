@@ -75,3 +75,4 @@ v1,9fe3ebb,route,,,,,,,,make start-def in a worktree on the changed scripts of r
 q3,623084b,signoff,26.4,0.0,4.6,,0,9788.7,72396,release bars (--release) on the layout of d5 and the working build: SIGNOFF PASS with release true (29 checks; record within 2% of q2) in 34 min 36 s
 ci9,859ae79,place,35.8,0.0,-2.4,,,7881.7,59650,CI run in a clean clone with an empty HOME: make -k -j 3 ci passes in 15 min 2 s with the lock design bench and early checks of rmsc_refs3 (synthesized netlist under its tool row and placed DEF) and the placed DEF of 1.0 equal to r4's
 r5,ca63cdb,signoff,26.4,0.0,4.6,2,0,9788.7,72396,release run of 2.0 from a clean checkout: make signoff in 208 min 31 s gave SIGNOFF PASS for rmsc (29 checks) rmsc_eco1 (30) rmsc_eco2 (30) and rmsc_refs3 (29) with every own check on the four layouts; DEFs of 1.0 1.1 and 1.2 equal their release sums and that of rmsc_refs3 equals d5's (f94ebf7b); make handoff-2.0 81 files with views 2.6 ps SS and 4.0 ps FF from the block; --release for rmsc_refs3 passes in 29 min 4 s
+ci10,e0f6989,place,35.8,0.0,-2.4,,,7881.7,59650,CI run in a clean clone with an empty HOME on the release 2.0 records: make -k -j 3 ci passes in 13 min 17 s
