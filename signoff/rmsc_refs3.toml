@@ -19,10 +19,3 @@ reason = "the START shadow is frozen while the request is raised, and the core c
 scheme = "qualified"
 from = ["u_cdc.u_cycle_hold.*"]
 reason = "cycle_hold is loaded on frame_done and held until the next frame's end, and u_regs.frame_cycles copies it only on done_event, which follows from u_cdc.u_done_sync"
-
-# Outline fixed at the RTL freeze of rmsc_refs3: 242.784 x 151.740 um die (1.6:1, long edge north).
-# It stands here until it joins the locked limits.
-[[goal]]
-figure = "die_area_um2"
-min = 36839
-max = 36841
