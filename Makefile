@@ -19,6 +19,7 @@ PNR_DIR ?= build/pnr
 EARLY_OUT ?= build/signoff/rmsc-early
 SIGNOFF_CONFIG ?= signoff/rmsc.toml
 SIGNOFF_JOBS ?= 4
+SIGNOFF_RUN ?= signoff run
 IMAGE ?= doc/layout.png
 FINAL_DIR ?= build/final
 SIGNOFF_OUT ?= build/signoff/rmsc
@@ -330,19 +331,15 @@ own-checks: check-floorplan check-trunk check-trunk-selftest check-utilization c
 	drop-map drop-map-selftest cell-origins
 	$(MAKE) startup-cost STARTUP_REPORT=$(SIGNOFF_OUT)/report.json
 
-# release 1.0, its ECOs (releases 1.1 and 1.2) and the three-reference level of release 2.0, each with
-# the sign-off command and the own checks
+# Release 1.0 with its ECOs 1.1 and 1.2, and rmsc_refs3 of 2.0 with its spare cells of 2.1, each with
+# the sign-off command and the own checks. The two chains build side by side, and each sign-off
+# run starts once its layout is built, one run at a time.
 signoff:
-	status=0; \
-	$(MAKE) start-def || status=1; \
-	$(MAKE) signoff-rmsc || status=1; \
-	$(MAKE) signoff-eco1 || status=1; \
-	$(MAKE) signoff-eco2 || status=1; \
-	$(MAKE) signoff-refs3 || status=1; \
-	exit $$status
+	RELEASE_MAKE="$(MAKE_COMMAND)" bash scripts/release_run.sh
 
 signoff-slack: $(PNR_DIR)/final.def $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(SLACK_OUT)
 include handoff.mk
 include eco.mk
 include refs3.mk
+include spares.mk
