@@ -177,7 +177,7 @@ $(1)-checks: build/$(1)/pnr/final.def build/$(1)/pnr/routed.def build/$(1)/final
 
 # the sign-off command, then the own checks and the ECO's checks
 signoff-$(1): build/$(1)/pnr/final.gds build/$(1)/pnr/final.def $(1)-synth $(1)-src
-	signoff run $$($(1)_CONFIG) --out $$($(1)_SIGNOFF_OUT); status=$$$$?; \
+	$$(SIGNOFF_RUN) $$($(1)_CONFIG) --out $$($(1)_SIGNOFF_OUT); status=$$$$?; \
 	$$(MAKE) -k $(1)-checks $(1)-equivalence $(1)-unit $(1)-unit-selftest $(1)-crossing $(1)-crossing-selftest \
 		$(1)-mutants || status=1; exit $$$$status
 
@@ -215,5 +215,5 @@ placed-def: $(PNR_DIR)/placed.def
 
 # release 1.0 with the sign-off command and the own checks
 signoff-rmsc: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(SYNTH_NETLIST)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); status=$$?; \
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); status=$$?; \
 	$(MAKE) -k own-checks || status=1; exit $$status

@@ -110,7 +110,7 @@ refs3-mutants: refs3-src
 # the sign-off command, then the own checks, the equivalence proof, the new lines' mutants and the
 # unit checks of the count
 signoff-refs3: refs3-gds refs3-synth
-	signoff run $(REFS3_CONFIG) --out $(REFS3_SIGNOFF_OUT); status=$$?; \
+	$(SIGNOFF_RUN) $(REFS3_CONFIG) --out $(REFS3_SIGNOFF_OUT); status=$$?; \
 	$(MAKE) -k refs3-checks refs3-equivalence refs3-mutants || status=1; \
 	bash tests/eco1/run_unit.sh --bits 32 --rtl $(REFS3_SRC)/rtl --work build/refs3/unit/count || status=1; \
 	bash tests/eco1/run_crossing.sh --bits 32 --rtl $(REFS3_SRC)/rtl --work build/refs3/unit/crossing || status=1; \
