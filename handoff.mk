@@ -8,6 +8,8 @@ HANDOFF_PNR ?= build/eco2/pnr
 HANDOFF_FINAL ?= build/eco2/final
 HANDOFF_SIGNOFF ?= build/signoff/rmsc_eco2
 HANDOFF_THREADS ?= 4
+# files of a level's own, such as the spare inventory of rmsc_refs3, taken from its final folder
+HANDOFF_EXTRA ?=
 VIEW_TOLERANCE_PS ?= 4
 
 HANDOFF_WORK := $(HANDOFF_DIR)/work
@@ -34,7 +36,8 @@ HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/layout/final.,odb def gds) \
 	$(HANDOFF_DIR)/pins/pin_order.txt \
 	$(HANDOFF_DIR)/timing/summary.txt $(HANDOFF_DIR)/timing/port_groups.txt \
 	$(HANDOFF_DIR)/view-check/func_ss.txt $(HANDOFF_DIR)/view-check/func_ff.txt \
-	$(addprefix $(HANDOFF_DIR)/signoff/,report.txt drop_map.png slvt.txt trunk.txt utilization.txt)
+	$(addprefix $(HANDOFF_DIR)/signoff/,report.txt drop_map.png slvt.txt trunk.txt utilization.txt) \
+	$(HANDOFF_EXTRA)
 
 # Name the files that the sessions write beside their targets, so that make keeps them.
 HANDOFF_KEPT := $(foreach session,$(HANDOFF_SESSIONS),\
@@ -67,6 +70,10 @@ $(HANDOFF_DIR)/layout/final.def: $(HANDOFF_PNR)/final.def
 	cp $< $@
 	@if grep -q "^FILLS" $@; then echo "handoff: $@ holds metal fill"; \
 	else echo "handoff: $@ holds filler and decap cells, and no metal fill"; fi
+
+$(HANDOFF_DIR)/spares/%: $(HANDOFF_FINAL)/%
+	@mkdir -p $(@D)
+	cp $< $@
 
 # The layout has one set of extraction rules, so one SPEF serves every corner.
 $(HANDOFF_SPEF): $(HANDOFF_FINAL)/rmsc.spef

@@ -466,6 +466,10 @@ def check(args):
     for port, count in zip(chain_spec[0::2], chain_spec[1::2]):
         clocks += [port] * int(count)
     chains = []
+
+    def base_length(chain):
+        return sum(1 for flop in chain if not flop.startswith(args.spares))
+
     for index in range(len(clocks)):
         scan_in = design["pins"].get(f"scan_in[{index}]")
         if scan_in is None or scan_in["net"] is None:
@@ -504,16 +508,29 @@ def check(args):
         domains = {clock_port(design, inst_nets, driver, inst_nets[flop]["CLK"]) for flop in chain}
         pattern = settings["sync_first_stage"]
         last = chain[-1] if chain else ""
+        length = f"{len(chain)} flops"
+        if args.spares:
+            length += f", {base_length(chain)} without spares,"
         checker.report(end == f"scan_out[{index}]" and domains == {clocks[index]}
                        and not fnmatch.fnmatchcase(last, pattern),
-                       f"chain {index}: {len(chain)} flops on {sorted(d or '?' for d in domains)}, "
+                       f"chain {index}: {length} on {sorted(d or '?' for d in domains)}, "
                        f"ends on {last} into {end}")
+
+    # Spare flops are stitched into the nearest chain, so with --spares only the flops of the
+    # base layout count towards the balance.
     for port in set(clocks):
         lengths = [len(chain) for (chain, _), clock in zip(chains, clocks) if clock == port]
-        checker.report(max(lengths) - min(lengths) <= 1, f"chains on {port} are {min(lengths)} to {max(lengths)} long")
+        if args.spares:
+            bases = [base_length(chain) for (chain, _), clock in zip(chains, clocks) if clock == port]
+            checker.report(max(bases) - min(bases) <= 1,
+                           f"chains on {port} are {min(bases)} to {max(bases)} long without the spare flops "
+                           f"{args.spares}*, {min(lengths)} to {max(lengths)} with them")
+        else:
+            checker.report(max(lengths) - min(lengths) <= 1, f"chains on {port} are {min(lengths)} to {max(lengths)} long")
     stitched = sum(len(chain) for chain, _ in chains)
+    spare_flops = f" ({sum(1 for flop in flops if flop.startswith(args.spares))} spare flops among them)" if args.spares else ""
     checker.report(stitched == len(flops) and len({f for chain, _ in chains for f in chain}) == stitched,
-                   f"{stitched} of {len(flops)} scan flops on the {len(chains)} chains, each once")
+                   f"{stitched} of {len(flops)} scan flops on the {len(chains)} chains, each once{spare_flops}")
     if args.chains:
         with open(args.chains) as handle:
             recorded = [line.split() for line in handle.readlines()[1:] if line.strip()]
@@ -617,6 +634,7 @@ def main():
     parser.add_argument("--pins", default="flow/north_pins.txt")
     parser.add_argument("--chains")
     parser.add_argument("--num-refs", type=int, default=int(os.environ.get("NUM_REFS", "2")))
+    parser.add_argument("--spares", metavar="PREFIX", help="leave flops named PREFIX* out of the chain balance")
     parser.add_argument("--damage", nargs=2, metavar=("SOURCE", "TARGET"))
     args = parser.parse_args()
     try:

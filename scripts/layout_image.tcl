@@ -18,9 +18,18 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
 }
 read_def $def_file
 
+# Draw the die alone where marks are to be added, so that their places follow from its size.
+set area {}
+if {[info exists ::env(LAYOUT_DIE_ONLY)]} {
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set area [list -area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]]
+}
+
 # Hide the supply straps and rails, which would cover the cells.
 file delete $image
-save_image -width 1600 \
+save_image -width 1600 {*}$area \
   -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
   -display_option {Layers/M8 false} -display_option {Layers/M9 false} $image
 if {![file exists $image]} {

@@ -123,8 +123,10 @@ rmsc_chain() {
 # the three-reference level of 2.0, then its spare cells of 2.1
 refs3_chain() {
   if layout_then_signoff refs3 refs3 refs3-gds refs3-synth; then
+    run_part refs3-def flock "$lock_dir/.chain-refs3" "$make_program" -k refs3-def-check refs3-def-check-selftest
     layout_then_signoff refs3 spares spares-gds
   else
+    skip_part refs3-def "the layout of rmsc_refs3 failed"
     skip_part spares-layout "the layout of rmsc_refs3 failed"
     skip_part signoff-spares "the layout of rmsc_refs3 failed"
   fi
@@ -139,7 +141,7 @@ if run_part prerequisites "$make_program" grade synth; then
   wait "$chains" $!
 else
   for part in rmsc-layout signoff-rmsc eco1-layout signoff-eco1 eco2-layout signoff-eco2 start-def \
-    refs3-layout signoff-refs3 spares-layout signoff-spares; do
+    refs3-layout signoff-refs3 refs3-def spares-layout signoff-spares; do
     skip_part "$part" "the grade file or the synthesis of 1.0 failed"
   done
 fi
@@ -149,7 +151,7 @@ status=0
 echo
 printf "%-16s %-8s %8s\n" part result minutes
 for part in prerequisites rmsc-layout signoff-rmsc eco1-layout signoff-eco1 eco2-layout signoff-eco2 start-def \
-  refs3-layout signoff-refs3 spares-layout signoff-spares; do
+  refs3-layout signoff-refs3 refs3-def spares-layout signoff-spares; do
   if [ ! -f "$record/$part.status" ]; then
     printf "%-16s %-8s %8s\n" "$part" "LOST" "-"
     status=1
@@ -174,7 +176,9 @@ for part in rmsc eco1 eco2 refs3 spares; do
   [ -f "$log" ] || continue
   grep -h "^SIGNOFF " "$log" || echo "signoff-$part: no verdict line in $log"
 done
-[ -f "$record/start-def.log" ] && grep -h "^start_def:" "$record/start-def.log"
+for part in start-def refs3-def; do
+  [ -f "$record/$part.log" ] && grep -h "^start_def:" "$record/$part.log"
+done
 
 # Stop the sampler and show its table.
 echo

@@ -1,0 +1,93 @@
+# Own checks of the spare cell groups of release 2.1
+#
+# The spare layout adds the groups to the routed database of release 2.0, whose DEF must still
+# carry the checksum of its release run.
+
+SPARES_PNR ?= build/spares/pnr
+SPARES_FINAL ?= build/spares/final
+SPARES_DEF := $(SPARES_PNR)/final.def
+SPARES_CHAINS := $(SPARES_PNR)/reports/scan_chains.txt
+SPARES_SELFTEST := $(SPARES_PNR)/selftest
+REFS3_DEF := build/refs3/pnr/final.def
+SPARES_SETTINGS := flow/refs3_settings.tcl
+SPARES_PREFIX := spare_
+REFS3_DEF_COMMIT := ca63cdb
+
+.PHONY: spares-checks spares-checks-selftest spares-distance-selftest spares-count-selftest spares-fill-selftest \
+	spares-inventory-selftest spares-chain-selftest refs3-def-check refs3-def-check-selftest
+
+# distance, groups, inventory, fill and scan chains of the spare layout
+spares-checks: spares-finish
+	@mkdir -p $(SPARES_FINAL)
+	status=0; \
+	python3 scripts/spares.py distance $(SPARES_DEF) || status=1; \
+	python3 scripts/spares.py count $(SPARES_DEF) --settings $(SPARES_SETTINGS) || status=1; \
+	python3 scripts/spares.py inventory $(SPARES_DEF) --out $(SPARES_FINAL)/spare_inventory.csv || status=1; \
+	python3 scripts/spares.py fill $(REFS3_DEF) $(SPARES_DEF) || status=1; \
+	python3 scripts/check_floorplan.py --spares $(SPARES_PREFIX) --def $(SPARES_DEF) --settings $(SPARES_SETTINGS) \
+		--num-refs 3 --pins flow/north_pins.txt --chains $(SPARES_CHAINS) || status=1; \
+	exit $$status
+
+spares-checks-selftest: spares-distance-selftest spares-count-selftest spares-fill-selftest spares-inventory-selftest \
+	spares-chain-selftest
+	@echo "selftest: every spare check failed its bad input, as it must"
+
+# The distance check must fail a copy without the group whose loss hurts most.
+spares-distance-selftest: spares-finish
+	@mkdir -p $(SPARES_SELFTEST)
+	python3 scripts/spares.py distance $(SPARES_DEF) --damage $(SPARES_SELFTEST)/group.def
+	@if python3 scripts/spares.py distance $(SPARES_SELFTEST)/group.def > $(SPARES_SELFTEST)/distance.log 2>&1; \
+	then cat $(SPARES_SELFTEST)/distance.log; echo "selftest: the distance check passed a layout without a group"; exit 1; fi
+	@grep "^FAIL: .* from the nearest group centre" $(SPARES_SELFTEST)/distance.log
+	@echo "selftest: the distance check failed the layout without a group, as it must"
+
+# The count must fail a copy with one spare cell removed.
+spares-count-selftest: spares-finish
+	@mkdir -p $(SPARES_SELFTEST)
+	python3 scripts/spares.py count $(SPARES_DEF) --damage $(SPARES_SELFTEST)/cell.def
+	@if python3 scripts/spares.py count $(SPARES_SELFTEST)/cell.def --settings $(SPARES_SETTINGS) \
+		> $(SPARES_SELFTEST)/count.log 2>&1; \
+	then cat $(SPARES_SELFTEST)/count.log; echo "selftest: the count passed a group without one cell"; exit 1; fi
+	@grep "^FAIL: group .* is incomplete" $(SPARES_SELFTEST)/count.log
+	@echo "selftest: the count failed the group without one cell, as it must"
+
+# The fill check must fail a copy with one base cell moved by a site.
+spares-fill-selftest: spares-finish
+	@mkdir -p $(SPARES_SELFTEST)
+	python3 scripts/spares.py fill $(REFS3_DEF) $(SPARES_DEF) --damage $(SPARES_SELFTEST)/moved.def
+	@if python3 scripts/spares.py fill $(REFS3_DEF) $(SPARES_SELFTEST)/moved.def > $(SPARES_SELFTEST)/fill.log 2>&1; \
+	then cat $(SPARES_SELFTEST)/fill.log; echo "selftest: the fill check passed a moved base cell"; exit 1; fi
+	@grep "^FAIL: base cells moved 1," $(SPARES_SELFTEST)/fill.log
+	@echo "selftest: the fill check failed the moved base cell, as it must"
+
+# The inventory must fail the DEF of release 2.0, which holds no spares.
+spares-inventory-selftest: refs3-finish
+	@mkdir -p $(SPARES_SELFTEST)
+	@if python3 scripts/spares.py inventory $(REFS3_DEF) --out $(SPARES_SELFTEST)/inventory.csv \
+		> $(SPARES_SELFTEST)/inventory.log 2>&1; \
+	then cat $(SPARES_SELFTEST)/inventory.log; echo "selftest: the inventory passed a DEF without spares"; exit 1; fi
+	@grep "^FAIL: .* holds no spare cells" $(SPARES_SELFTEST)/inventory.log
+	@echo "selftest: the inventory failed the DEF without spares, as it must"
+
+# With a prefix that names no flop, the spare flops count as base flops and must unbalance the chains.
+spares-chain-selftest: spares-finish
+	@mkdir -p $(SPARES_SELFTEST)
+	@if python3 scripts/check_floorplan.py --spares no_such_cell_ --def $(SPARES_DEF) --settings $(SPARES_SETTINGS) \
+		--num-refs 3 --pins flow/north_pins.txt --chains $(SPARES_CHAINS) > $(SPARES_SELFTEST)/chains.log 2>&1; \
+	then cat $(SPARES_SELFTEST)/chains.log; echo "selftest: the chain balance passed the spare flops as base flops"; exit 1; fi
+	@grep "^FAIL: chains on clk are .* without the spare flops" $(SPARES_SELFTEST)/chains.log
+	@echo "selftest: the chain balance failed the spare flops counted as base flops, as it must"
+
+# the routed DEF of release 2.0 against that of its release run
+refs3-def-check: refs3-finish
+	python3 scripts/start_def.py $(REFS3_DEF) --record runs/rebuild_2.0.txt --commit $(REFS3_DEF_COMMIT)
+
+# The checksum must fail a copy with one cell moved by a site.
+refs3-def-check-selftest: refs3-finish
+	@mkdir -p build/refs3/pnr/selftest
+	python3 scripts/start_def.py $(REFS3_DEF) --damage build/refs3/pnr/selftest/moved.def
+	@if python3 scripts/start_def.py build/refs3/pnr/selftest/moved.def --record runs/rebuild_2.0.txt \
+		--commit $(REFS3_DEF_COMMIT) > build/refs3/pnr/selftest/start_def.log 2>&1; \
+	then cat build/refs3/pnr/selftest/start_def.log; echo "selftest: the checksum passed a moved cell"; exit 1; fi
+	@grep "^FAIL: the rebuilt DEF differs" build/refs3/pnr/selftest/start_def.log
+	@echo "selftest: the checksum failed the DEF with a moved cell, as it must"
