@@ -157,7 +157,7 @@ equivalence-placed: $(PNR_DIR)/placed.v
 	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/placed.v
 
 ci: ci-function fourstate grade-derates grade-derates-selftest synth place placed-def check-constraints check-constraints-selftest \
-	check-floorplan check-floorplan-selftest equivalence-placed early eco1-ci eco2-ci refs3-ci
+	check-floorplan check-floorplan-selftest equivalence-placed early eco1-ci eco2-ci refs3-ci spares-selftest-ci
 
 # clock tree, timing and hold repair
 cts: $(PNR_DIR)/cts.odb

@@ -91,3 +91,66 @@ refs3-def-check-selftest: refs3-finish
 	then cat build/refs3/pnr/selftest/start_def.log; echo "selftest: the checksum passed a moved cell"; exit 1; fi
 	@grep "^FAIL: the rebuilt DEF differs" build/refs3/pnr/selftest/start_def.log
 	@echo "selftest: the checksum failed the DEF with a moved cell, as it must"
+
+# self-tests on the small layout of tests/cases/spares/make_def.py, cheap enough for CI
+SPARES_CI := build/spares-ci
+SPARES_CI_NEW := $(SPARES_CI)/new.def
+SPARES_CI_OLD := $(SPARES_CI)/old.def
+SPARES_CI_RECORD := $(SPARES_CI)/record.txt
+
+.PHONY: spares-selftest-ci spares-ci-distance spares-ci-count spares-ci-fill spares-ci-inventory spares-ci-checksum
+
+spares-selftest-ci: spares-ci-distance spares-ci-count spares-ci-fill spares-ci-inventory spares-ci-checksum
+	@echo "selftest: every spare check passed the generated layout and failed its bad input, as it must"
+
+$(SPARES_CI_NEW) $(SPARES_CI_OLD) &: tests/cases/spares/make_def.py
+	python3 tests/cases/spares/make_def.py $(SPARES_CI)
+
+# The distance check must pass the layout and fail a copy without the group whose loss hurts most.
+spares-ci-distance: $(SPARES_CI_NEW)
+	python3 scripts/spares.py distance $(SPARES_CI_NEW)
+	python3 scripts/spares.py distance $(SPARES_CI_NEW) --damage $(SPARES_CI)/group.def
+	@if python3 scripts/spares.py distance $(SPARES_CI)/group.def > $(SPARES_CI)/distance.log 2>&1; \
+	then cat $(SPARES_CI)/distance.log; echo "selftest: the distance check passed a layout without a group"; exit 1; fi
+	@grep "^FAIL: .* from the nearest group centre" $(SPARES_CI)/distance.log
+	@echo "selftest: the distance check failed the layout without a group, as it must"
+
+# The count must pass the layout, which is placed to 52% like the real one, and fail a copy with one spare cell removed.
+spares-ci-count: $(SPARES_CI_NEW)
+	python3 scripts/spares.py count $(SPARES_CI_NEW) --settings $(SPARES_SETTINGS)
+	python3 scripts/spares.py count $(SPARES_CI_NEW) --settings $(SPARES_SETTINGS) --damage $(SPARES_CI)/cell.def
+	@if python3 scripts/spares.py count $(SPARES_CI)/cell.def --settings $(SPARES_SETTINGS) \
+		> $(SPARES_CI)/count.log 2>&1; \
+	then cat $(SPARES_CI)/count.log; echo "selftest: the count passed a group without one cell"; exit 1; fi
+	@grep "^FAIL: group .* is incomplete" $(SPARES_CI)/count.log
+	@echo "selftest: the count failed the group without one cell, as it must"
+
+# The fill check must pass the layout against its copy without spares and fail one base cell moved by a site.
+spares-ci-fill: $(SPARES_CI_NEW) $(SPARES_CI_OLD)
+	python3 scripts/spares.py fill $(SPARES_CI_OLD) $(SPARES_CI_NEW)
+	python3 scripts/spares.py fill $(SPARES_CI_OLD) $(SPARES_CI_NEW) --damage $(SPARES_CI)/moved.def
+	@if python3 scripts/spares.py fill $(SPARES_CI_OLD) $(SPARES_CI)/moved.def > $(SPARES_CI)/fill.log 2>&1; \
+	then cat $(SPARES_CI)/fill.log; echo "selftest: the fill check passed a moved base cell"; exit 1; fi
+	@grep "^FAIL: base cells moved 1," $(SPARES_CI)/fill.log
+	@echo "selftest: the fill check failed the moved base cell, as it must"
+
+# The inventory must pass the layout and fail its copy without spares.
+spares-ci-inventory: $(SPARES_CI_NEW) $(SPARES_CI_OLD)
+	python3 scripts/spares.py inventory $(SPARES_CI_NEW) --out $(SPARES_CI)/spare_inventory.csv
+	@if python3 scripts/spares.py inventory $(SPARES_CI_OLD) --out $(SPARES_CI)/old_inventory.csv \
+		> $(SPARES_CI)/inventory.log 2>&1; \
+	then cat $(SPARES_CI)/inventory.log; echo "selftest: the inventory passed a DEF without spares"; exit 1; fi
+	@grep "^FAIL: .* holds no spare cells" $(SPARES_CI)/inventory.log
+	@echo "selftest: the inventory failed the DEF without spares, as it must"
+
+# The checksum must fail a copy with one cell moved by a site, against a record of the layout's own sum.
+spares-ci-checksum: $(SPARES_CI_NEW)
+	sum=$$(md5sum $(SPARES_CI_NEW)) && printf '# MD5 of %s\ngenerated  %s  make_def.py\n' \
+		$(SPARES_CI_NEW) "$${sum%% *}" > $(SPARES_CI_RECORD)
+	python3 scripts/start_def.py $(SPARES_CI_NEW) --record $(SPARES_CI_RECORD) --commit generated
+	python3 scripts/start_def.py $(SPARES_CI_NEW) --damage $(SPARES_CI)/start.def
+	@if python3 scripts/start_def.py $(SPARES_CI)/start.def --record $(SPARES_CI_RECORD) --commit generated \
+		> $(SPARES_CI)/start_def.log 2>&1; \
+	then cat $(SPARES_CI)/start_def.log; echo "selftest: the checksum passed a moved cell"; exit 1; fi
+	@grep "^FAIL: the rebuilt DEF differs" $(SPARES_CI)/start_def.log
+	@echo "selftest: the checksum failed the DEF with a moved cell, as it must"
