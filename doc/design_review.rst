@@ -454,3 +454,81 @@ hold cells, and found R3-1 to R3-3. Test names are the testbench runs of
        ceiling and the outline, which joins them at the derivative's RTL
        freeze.
      - ``signoff lock`` and the lock check of ``rmsc_refs3``.
+
+Release 2.1
+-----------
+
+Release 2.1 adds spare cells to the routed ``rmsc_refs3`` of release 2.0, so
+that a later fault can be mended in the metal layers alone. Before the stage
+was written, the plan of the spare cells and of the metal-only change was
+reviewed in one round by a review that had only the requirements, the plan and
+the sign-off command's help. It recomputed the group area (25 cells, 2.48
+um2), the group count and utilization, the grid distance, the outline and the
+keys of the frozen table, and found S1 to S5 below. The plan was fixed for
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Only the DEFs of 1.0 to 1.2 were held by checksum. A change to a
+       setting, a script or a shared procedure that acts only on the
+       derivative would rebuild 2.0 and 2.1 differently, and the frozen
+       check of a metal-only change would then compare with the rebuilt
+       DEF and pass, so the metal masks would be drawn for a base that was
+       never made.
+     - serious
+     - ``make signoff`` checks the routed DEF of 2.0 by its checksum
+       (``runs/rebuild_2.0.txt``), and that of 2.1 once it is released. A
+       metal-only change starts from the checked DEF of 2.1.
+     - ``make refs3-def-check`` in the release run, and its self-test,
+       which fails on a copy of the DEF with one cell moved by one site.
+   * - S2
+     - Spare flops with their clocks tied and off the chains break full
+       scan as soon as one is taken into use, and neither the shift
+       simulation nor the sign-off would notice.
+     - serious
+     - Every spare flop is clocked from an ungated leaf of ``clk``, has its
+       scan enable on ``scan_en`` and sits in the nearest chain with its data
+       input tied low. The spare clock gate has its test enable on
+       ``scan_en``. A later change rewires only data and output pins.
+     - The scan shift simulation of the 2.1 netlist through all 16 chains
+       (710 to 721 flops in ``clk``), and the chain check, which finds
+       10,948 of 10,948 flops on a chain once, the 144 spare flops among
+       them.
+   * - S3
+     - The release run could not end near 150 minutes once 2.1 and 2.2 add
+       a sign-off run each, since four configurations took 208 minutes one
+       after the other.
+     - minor
+     - The builds of the ``rmsc`` chain and the ``rmsc_refs3`` chain run side
+       by side, each sign-off run starts as soon as its layout is built, and
+       one runs at a time, because one run of ``rmsc_refs3`` peaked at 26.7
+       GB. The plan's figure is about 200 minutes.
+     - The release run of 2.1 records its time and the peak memory of each
+       sign-off run (``runs/release.rst``).
+   * - S4
+     - A plain grid of about 24 um loses the points that fall on the tall
+       macros, and a tile loader cell just east of the tile buffer's halo
+       lies about 29 um from the nearest group.
+     - minor
+     - Extra groups go where the grid leaves a logic cell beyond reach,
+       which is in the first logic rows beside the tall macros.
+     - The distance check (largest 23.52 um on 2.1), and its self-test, which
+       removes the group whose loss hurts most and fails at 39.9 um.
+   * - S5
+     - The plan put the outline into the locked limits at release 2.1,
+       where the requirements fix it at the derivative's RTL freeze, before
+       2.0.
+     - minor
+     - The outline joins the locked limits of ``rmsc_refs3`` now, with the
+       band that the configuration of 2.0 held, and 2.0 is signed off again
+       against the lock.
+     - SIGNOFF PASS of ``rmsc_refs3`` with the lock check and the die area
+       goal from the locked file (36,840 um2), in the release run.

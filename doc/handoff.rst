@@ -14,8 +14,11 @@ and ``make handoff-1.0`` gather the same items of releases 1.1 and 1.0 into
 ``build/handoff-1.1/`` and ``build/handoff-1.0/``. ``make handoff-2.0``
 gathers the same items of ``rmsc_refs3`` from ``build/refs3`` and the output
 of ``signoff/rmsc_refs3.toml`` into ``build/handoff-2.0/``, and
-``make view-check-2.0`` checks its views. The files keep the names of
-``rmsc``, whose module name the derivative keeps.
+``make view-check-2.0`` checks its views. ``make handoff-2.1`` gathers the
+items of release 2.1 from ``build/spares`` and the output of
+``signoff/rmsc_refs3_spares.toml`` into ``build/handoff-2.1/``, with the spare
+inventory as one more item, and ``make view-check-2.1`` checks its views. The
+files keep the names of ``rmsc``, whose module name the derivative keeps.
 
 Items
 -----
@@ -48,6 +51,7 @@ power at the workload                 ``signoff/power/``                        
 clock trunk by layer                  ``signoff/trunk.txt``                      ``make handoff``
 routed utilization                    ``signoff/utilization.txt``                ``make handoff``
 SLVT share of the routed netlist      ``signoff/slvt.txt``                       ``make handoff``
+spare cells of release 2.1            ``spares/spare_inventory.csv``             ``make spares-checks``
 ====================================  =========================================  ======================================
 
 The kit has one set of extraction rules, so one SPEF serves all three

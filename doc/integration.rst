@@ -415,3 +415,19 @@ each driving its flops with no buffer after it. ``scan_en`` opens every gate,
 so in mode ``shift`` every flop shifts on every edge, and the 16 chains hold
 707 or 708 flops in the ``clk`` domain and 195 in the ``hclk`` domain. In mode
 ``func`` hold is met by 4.6 ps at FF, as in ``rmsc``.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.1 is release 2.0 with 72 groups of spare cells in the free sites of
+its rows, and nothing else changed: the ports, pins, pin order, outline and
+every cell of 2.0 stay where they were, and the RTL is that of 2.0. The spare
+cells are named ``spare_gNN_ROLE`` and sit outside every functional path:
+their logic inputs are tied, their outputs are open, and the 144 spare flops
+shift in the scan chains. Their inventory in the hand-off of 2.1 gives each
+cell's group, type and place (``spares/spare_inventory.csv``).
+
+For the SoC, two things change. The ``clk`` chains hold 710 to 721 flops
+where they held 707 or 708, so a full shift at 100 MHz takes 721 cycles
+(7.2 us) plus the test's own, and the ATPG must take the chain lengths from
+the netlist of 2.1. The routed utilization is 52.83%, against 52.32% in 2.0.

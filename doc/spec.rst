@@ -842,3 +842,68 @@ macro halo    2 um
 
 The north edge is 242.8 um long for 670 pins, about 0.36 um a pin. The tall
 macros leave about 52 um of rows below them.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.1 adds spare cells to the routed layout of release 2.0, so that a
+fault found after the masks are made can be mended in the metal layers alone.
+No cell of release 2.0 moves or goes. A spare group holds 25 cells of flavour
+R, about 2.48 um2 in all:
+
+==========  =======================  =====  ========  ==========================================
+role        cell                     count  inputs    connected to
+==========  =======================  =====  ========  ==========================================
+flop        SDFHx1_ASAP7_75t_R       2      D         tie-low; CLK on a leaf of ``clk``, SE on
+                                                      ``scan_en``, SI and QN in a scan chain
+clock gate  ICGx1_ASAP7_75t_R        1      ENA       tie-low; CLK on a leaf of ``clk``, SE on
+                                                      ``scan_en``, GCLK open
+inverter    INVx1_ASAP7_75t_R        4      A         tie-low, output open
+buffer      BUFx2_ASAP7_75t_R        2      A         tie-low, output open
+NAND2       NAND2xp5_ASAP7_75t_R     4      A, B      tie-high, output open
+NOR2        NOR2xp33_ASAP7_75t_R     4      A, B      tie-low, output open
+AOI22       AOI22xp5_ASAP7_75t_R     2      4         tie-high, output open
+OAI22       OAI22xp5_ASAP7_75t_R     2      4         tie-low, output open
+XOR2        XOR2xp5_ASAP7_75t_R      2      A, B      tie-low, output open
+tie         TIELOx1, TIEHIx1 (R)     1+1              the group's own inputs
+==========  =======================  =====  ========  ==========================================
+
+The flop is the scan flop that the scan stage gives every flop of the design,
+and the clock gate is the cell that ``rmsc_clock_gate`` instantiates, so that
+a flop or gate taken into use needs no new cell type. The logic cells have the
+smallest drive of the kit. A spare drives a local fix within 25 um, and the
+smallest cells keep the 72 groups at 178.5 um2, 1.8% of the standard-cell
+area, inside the utilization band. Flavour R is that of 95% of the flops and
+of most logic, leaks least of the three, and adds nothing to the SLVT share.
+The cells are named ``spare_gNN_ROLE`` (``spare_g07_nand2``) and set
+dont_touch.
+
+A spare flop is already scannable, as full scan requires. Its clock comes
+from the ungated leaf of ``clk`` with the least slew among those whose buffer
+lies within 25 um of the group, and its scan enable from a ``scan_en`` net
+chosen the same way. The two flops of a group sit in the nearest chain, ahead
+of the chain flop nearest to the group, so the ``clk`` chains are 710 to 721
+flops long and a full shift takes about 7.2 us. The spare clock gate has the
+same clock and scan enable as the flops.
+
+The groups stand on a grid of 10 x 6 points over the rows that hold logic, at
+23.8 x 23.1 um, so that a cell lies at most about 23.5 um from a point. Where
+a point falls on a macro, its halo or the north strip, the group goes to the
+nearest free site within half a pitch, and 15 more groups go where a logic
+cell is still beyond 23 um of every group, which is in the first logic rows
+beside the tile buffer, the bank columns and the patch buffers. None stands
+under a halo or in the north strip. Every logic cell then lies within 25 um
+(Manhattan) of a group's centre.
+
+==========================  ===========================
+figure                      release 2.1
+==========================  ===========================
+groups                      72 (57 on the grid)
+spare cells                 1,800, 178.5 um2
+hold buffers added          34
+routed utilization          52.83%
+==========================  ===========================
+
+The spare inventory (``spare_inventory.csv`` of the hand-off) lists every
+spare cell with its group, cell and place. ``eco/README.rst`` gives the
+procedure for taking spares into use.

@@ -118,3 +118,43 @@ patch                            changes
 ``release-2.0/design.patch``     ``design.json`` pointing at the copy, with the bench define, the
                                  cases of ``tests/cases/refs3`` and the run switches
 ===============================  ================================================================
+
+Release 2.1
+-----------
+
+Release 2.1 has no RTL change. It adds 72 groups of spare cells to the routed
+database of release 2.0 (``make spares``, ``flow/spares.tcl``), and its
+configuration ``signoff/rmsc_refs3_spares.toml`` holds every cell of 2.0 where
+it was. The groups are described in ``doc/spec.rst`` (Spare cells), and the
+hand-off of 2.1 lists every spare cell in ``spares/spare_inventory.csv``.
+
+Taking spares into use
+~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change of ``rmsc_refs3`` rewires spare cells and adds none. Its
+base is the routed DEF of release 2.1 as released, which ``make signoff``
+checks by its checksum, and its ``[frozen]`` table keeps ``base_layers``,
+ports, pins, pin order and outline against that DEF. You make one as
+follows:
+
+1. Apply the RTL change as a patch set in ``eco/`` to a copy, synthesize the
+   copy and list the changed registers' cones, as for releases 1.1 and 1.2.
+2. Pick the spares from the inventory in the groups nearest to the registers
+   that change. Every group holds two scan flops, a clock gate, four
+   inverters, two buffers, four NAND2, four NOR2, two AOI22, two OAI22 and two
+   XOR2.
+3. Rewire only signal pins. A logic spare leaves its tie net for the new
+   logic. A spare flop keeps CLK, SE and SI as they are and takes D from
+   its tie net, and its QN net gains the new loads beside the next flop of
+   its chain, so the chain lengths do not change. The flop gives only QN, so
+   a true value needs a spare inverter. A spare
+   gate keeps CLK and SE and takes ENA and GCLK. The flop or flops behind a
+   used gate move to GCLK.
+4. Route only the changed nets: incremental global routing around the edits,
+   the wires of each touched net destroyed, then detailed routing. No fill or
+   cell may move, so a hold miss can be mended only with spare buffers.
+5. Prove the final netlist equal to the patched RTL, and sign off with a new
+   configuration whose ``[frozen]`` table starts from the checked DEF of 2.1.
+
+A change whose logic does not fit the groups near its registers cannot be
+made in metal.
