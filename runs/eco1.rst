@@ -55,9 +55,14 @@ placed cells / cell area (um2)            60,726 / 8,030.7   61,287 / 7,982.9
 utilization, routed                       52.98%             52.81%
 static IR drop at the bump array, worst   1.18% (VSS)        1.20% (VDD)
 power at the workload (mW)                67.5               60.3
-DRC, router markers                       0, 0               0, 0
+DRC, router markers                       0, 4               0, 4
 wire length (um)                          359,217            371,083
 ========================================  =================  =================
+
+The router markers of this table read 0 until run m1 read the route reports:
+every layout of ``rmsc`` has four, M4 spacing in the 0.032 um slots between
+stacked window banks, which the sign-off's DRC does not count
+(``runs/markers.rst``).
 
 The power figures are not alike: the workload run of release 1.1 ends with a
 closing sequence of five small frames, which doubles its length (56.1 us

@@ -86,9 +86,14 @@ setup slack, shift at SS (ps)             +1,252             +1,245
 TNS                                       0                  0
 placed cells / cell area (um2)            61,287 / 7,982.9   61,516 / 8,009.5
 utilization, routed                       52.81%             52.91%
-DRC, router markers                       0, 0               0, 0
+DRC, router markers                       0, 4               0, 4
 wire length (um)                          371,083            375,410
 ========================================  =================  =================
+
+The router markers of this table read 0 until run m1 read the route reports:
+every layout of ``rmsc`` has four, M4 spacing in the 0.032 um slots between
+stacked window banks, which the sign-off's DRC does not count
+(``runs/markers.rst``).
 
 Runs
 ----
