@@ -37,7 +37,10 @@ def read_settings(path):
     tcl = tkinter.Tcl()
     if "FLOW_HOME" not in os.environ:
         raise CheckError("FLOW_HOME is not set")
-    tcl.eval(f"source {{{path}}}")
+    try:
+        tcl.eval(f"source {{{path}}}")
+    except tkinter.TclError as error:
+        raise CheckError(f"cannot read {path}: {error}")
     settings = {}
     for name in tcl.splitlist(tcl.eval("info vars")):
         if tcl.eval(f"array exists {{{name}}}") == "0" and name not in ("env", "argv", "argv0", "argc"):
@@ -518,7 +521,7 @@ def check(args):
 
     # Spare flops are stitched into the nearest chain, so with --spares only the flops of the
     # base layout count towards the balance.
-    for port in set(clocks):
+    for port in sorted(set(clocks), key=str):
         lengths = [len(chain) for (chain, _), clock in zip(chains, clocks) if clock == port]
         if args.spares:
             bases = [base_length(chain) for (chain, _), clock in zip(chains, clocks) if clock == port]
