@@ -12,9 +12,11 @@ REFS3_DEF := build/refs3/pnr/final.def
 SPARES_SETTINGS := flow/refs3_settings.tcl
 SPARES_PREFIX := spare_
 REFS3_DEF_COMMIT := ca63cdb
+SPARES_DEF_COMMIT := 7bb47ea
 
 .PHONY: spares-checks spares-checks-selftest spares-distance-selftest spares-count-selftest spares-fill-selftest \
-	spares-inventory-selftest spares-chain-selftest refs3-def-check refs3-def-check-selftest
+	spares-inventory-selftest spares-chain-selftest refs3-def-check refs3-def-check-selftest \
+	spares-def-check spares-def-check-selftest
 
 # distance, groups, inventory, fill and scan chains of the spare layout
 spares-checks: spares-finish
@@ -78,19 +80,26 @@ spares-chain-selftest: spares-finish
 	@grep "^FAIL: chains on clk are .* without the spare flops" $(SPARES_SELFTEST)/chains.log
 	@echo "selftest: the chain balance failed the spare flops counted as base flops, as it must"
 
-# the routed DEF of release 2.0 against that of its release run
-refs3-def-check: refs3-finish
-	python3 scripts/start_def.py $(REFS3_DEF) --record runs/rebuild_2.0.txt --commit $(REFS3_DEF_COMMIT)
+# A released routed DEF against the sum of its release run, and the self-test that must see the
+# sum fail on a copy with one cell moved by a site: $(1) the check's name, $(2) the stage that
+# builds the DEF, $(3) the DEF, $(4) the record in runs/, $(5) the release commit.
+define def_check
+$(1): $(2)
+	python3 scripts/start_def.py $(3) --record $(4) --commit $(5)
 
-# The checksum must fail a copy with one cell moved by a site.
-refs3-def-check-selftest: refs3-finish
-	@mkdir -p build/refs3/pnr/selftest
-	python3 scripts/start_def.py $(REFS3_DEF) --damage build/refs3/pnr/selftest/moved.def
-	@if python3 scripts/start_def.py build/refs3/pnr/selftest/moved.def --record runs/rebuild_2.0.txt \
-		--commit $(REFS3_DEF_COMMIT) > build/refs3/pnr/selftest/start_def.log 2>&1; \
-	then cat build/refs3/pnr/selftest/start_def.log; echo "selftest: the checksum passed a moved cell"; exit 1; fi
-	@grep "^FAIL: the rebuilt DEF differs" build/refs3/pnr/selftest/start_def.log
+$(1)-selftest: $(2)
+	@mkdir -p $(dir $(3))selftest
+	python3 scripts/start_def.py $(3) --damage $(dir $(3))selftest/checksum_moved.def
+	@if python3 scripts/start_def.py $(dir $(3))selftest/checksum_moved.def --record $(4) \
+		--commit $(5) > $(dir $(3))selftest/checksum.log 2>&1; \
+	then cat $(dir $(3))selftest/checksum.log; echo "selftest: the checksum passed a moved cell"; exit 1; fi
+	@grep "^FAIL: the rebuilt DEF differs" $(dir $(3))selftest/checksum.log
 	@echo "selftest: the checksum failed the DEF with a moved cell, as it must"
+endef
+
+# the routed DEFs of releases 2.0 and 2.1 against those of their release runs
+$(eval $(call def_check,refs3-def-check,refs3-finish,$(REFS3_DEF),runs/rebuild_2.0.txt,$(REFS3_DEF_COMMIT)))
+$(eval $(call def_check,spares-def-check,spares-finish,$(SPARES_DEF),runs/rebuild_2.1.txt,$(SPARES_DEF_COMMIT)))
 
 # self-tests on the small layout of tests/cases/spares/make_def.py, cheap enough for CI
 SPARES_CI := build/spares-ci
@@ -98,12 +107,14 @@ SPARES_CI_NEW := $(SPARES_CI)/new.def
 SPARES_CI_OLD := $(SPARES_CI)/old.def
 SPARES_CI_RECORD := $(SPARES_CI)/record.txt
 
-.PHONY: spares-selftest-ci spares-ci-distance spares-ci-count spares-ci-fill spares-ci-inventory spares-ci-checksum
+.PHONY: spares-selftest-ci spares-ci-distance spares-ci-count spares-ci-fill spares-ci-inventory spares-ci-checksum \
+	spares-ci-utilization spares-ci-overlap
 
-spares-selftest-ci: spares-ci-distance spares-ci-count spares-ci-fill spares-ci-inventory spares-ci-checksum
+spares-selftest-ci: spares-ci-distance spares-ci-count spares-ci-fill spares-ci-inventory spares-ci-checksum \
+	spares-ci-utilization spares-ci-overlap
 	@echo "selftest: every spare check passed the generated layout and failed its bad input, as it must"
 
-$(SPARES_CI_NEW) $(SPARES_CI_OLD) &: tests/cases/spares/make_def.py
+$(SPARES_CI_NEW) $(SPARES_CI_OLD) $(SPARES_CI)/sparse.def $(SPARES_CI)/overlap.def &: tests/cases/spares/make_def.py
 	python3 tests/cases/spares/make_def.py $(SPARES_CI)
 
 # The distance check must pass the layout and fail a copy without the group whose loss hurts most.
@@ -133,6 +144,21 @@ spares-ci-fill: $(SPARES_CI_NEW) $(SPARES_CI_OLD)
 	then cat $(SPARES_CI)/fill.log; echo "selftest: the fill check passed a moved base cell"; exit 1; fi
 	@grep "^FAIL: base cells moved 1," $(SPARES_CI)/fill.log
 	@echo "selftest: the fill check failed the moved base cell, as it must"
+
+# The count must fail a copy with every second logic cell gone, whose utilization lies far below the band.
+spares-ci-utilization: $(SPARES_CI)/sparse.def
+	@if python3 scripts/spares.py count $(SPARES_CI)/sparse.def --settings $(SPARES_SETTINGS) \
+		> $(SPARES_CI)/utilization.log 2>&1; \
+	then cat $(SPARES_CI)/utilization.log; echo "selftest: the count passed a layout out of the utilization band"; exit 1; fi
+	@grep "^FAIL: utilization .* is outside" $(SPARES_CI)/utilization.log
+	@echo "selftest: the count failed the layout out of the utilization band, as it must"
+
+# The fill check must fail a copy with one spare cell put onto a base logic cell.
+spares-ci-overlap: $(SPARES_CI_NEW) $(SPARES_CI_OLD) $(SPARES_CI)/overlap.def
+	@if python3 scripts/spares.py fill $(SPARES_CI_OLD) $(SPARES_CI)/overlap.def > $(SPARES_CI)/overlap.log 2>&1; \
+	then cat $(SPARES_CI)/overlap.log; echo "selftest: the fill check passed a spare cell over a base cell"; exit 1; fi
+	@grep "^FAIL: 1 new cells overlap a base cell" $(SPARES_CI)/overlap.log
+	@echo "selftest: the fill check failed the spare cell over a base cell, as it must"
 
 # The inventory must pass the layout and fail its copy without spares.
 spares-ci-inventory: $(SPARES_CI_NEW) $(SPARES_CI_OLD)

@@ -199,11 +199,23 @@ def main():
     os.makedirs(args.folder, exist_ok=True)
     write_def(os.path.join(args.folder, "new.def"), "spares_selftest", new_cells)
     write_def(os.path.join(args.folder, "old.def"), "spares_selftest", old_cells)
+
+    # bad inputs: every second logic cell gone, so the utilization falls out of its band, and one
+    # spare cell put onto the place of a base logic cell
+    sparse = [cell for cell in new_cells if not (re.fullmatch(r"_\d+_", cell[0]) and int(cell[0][1:-1]) % 2)]
+    write_def(os.path.join(args.folder, "sparse.def"), "spares_selftest", sparse)
+    victim = next(cell for cell in base if re.fullmatch(r"_\d+_", cell[0]) and cell[2] == ROWS // 2)
+    moved = next(cell for cell in spares if cell[1] == "INVx1")
+    overlap = [cell if cell is not moved else (moved[0], moved[1], victim[2], victim[3], victim[4], moved[5])
+               for cell in new_cells]
+    write_def(os.path.join(args.folder, "overlap.def"), "spares_selftest", overlap)
     used = sum(widths[cell[1]] for cell in floor.cells)
     print(f"make_def: {ROWS} rows of {SITES} sites, {logic} logic cells, {len(spares)} spare cells in {GROUPS} groups, "
           f"{len(base) - logic} taps, utilization {100.0 * used / (ROWS * SITES):.2f}%")
     print(f"make_def: wrote {args.folder}/new.def ({len(new_cells)} components) and "
           f"{args.folder}/old.def ({len(old_cells)} components)")
+    print(f"make_def: wrote {args.folder}/sparse.def without {len(new_cells) - len(sparse)} logic cells and "
+          f"{args.folder}/overlap.def with {moved[0]} on {victim[0]}")
     return 0
 
 
