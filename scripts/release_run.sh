@@ -124,11 +124,16 @@ rmsc_chain() {
 refs3_chain() {
   if layout_then_signoff refs3 refs3 refs3-gds refs3-synth; then
     run_part refs3-def flock "$lock_dir/.chain-refs3" "$make_program" -k refs3-def-check refs3-def-check-selftest
-    layout_then_signoff refs3 spares spares-gds
+    if layout_then_signoff refs3 spares spares-gds; then
+      run_part spares-def flock "$lock_dir/.chain-refs3" "$make_program" -k spares-def-check spares-def-check-selftest
+    else
+      skip_part spares-def "the spare layout failed"
+    fi
   else
     skip_part refs3-def "the layout of rmsc_refs3 failed"
     skip_part spares-layout "the layout of rmsc_refs3 failed"
     skip_part signoff-spares "the layout of rmsc_refs3 failed"
+    skip_part spares-def "the layout of rmsc_refs3 failed"
   fi
   wait
 }
@@ -141,7 +146,7 @@ if run_part prerequisites "$make_program" grade synth; then
   wait "$chains" $!
 else
   for part in rmsc-layout signoff-rmsc eco1-layout signoff-eco1 eco2-layout signoff-eco2 start-def \
-    refs3-layout signoff-refs3 refs3-def spares-layout signoff-spares; do
+    refs3-layout signoff-refs3 refs3-def spares-layout signoff-spares spares-def; do
     skip_part "$part" "the grade file or the synthesis of 1.0 failed"
   done
 fi
@@ -151,7 +156,7 @@ status=0
 echo
 printf "%-16s %-8s %8s\n" part result minutes
 for part in prerequisites rmsc-layout signoff-rmsc eco1-layout signoff-eco1 eco2-layout signoff-eco2 start-def \
-  refs3-layout signoff-refs3 refs3-def spares-layout signoff-spares; do
+  refs3-layout signoff-refs3 refs3-def spares-layout signoff-spares spares-def; do
   if [ ! -f "$record/$part.status" ]; then
     printf "%-16s %-8s %8s\n" "$part" "LOST" "-"
     status=1
@@ -176,7 +181,7 @@ for part in rmsc eco1 eco2 refs3 spares; do
   [ -f "$log" ] || continue
   grep -h "^SIGNOFF " "$log" || echo "signoff-$part: no verdict line in $log"
 done
-for part in start-def refs3-def; do
+for part in start-def refs3-def spares-def; do
   [ -f "$record/$part.log" ] && grep -h "^start_def:" "$record/$part.log"
 done
 
