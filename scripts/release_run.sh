@@ -15,16 +15,37 @@ record=build/signoff/release
 # before its own checks walk the layout's stamps.
 if [ "${1:-}" = "--slot" ]; then
   shift
+  bars=()
+  if [ "${1:-}" = "--release-bars" ]; then
+    bars=(--release)
+    shift
+  fi
   chain_fd=${RELEASE_CHAIN_FD:-}
   mkdir -p "$lock_dir"
   if [ -n "$chain_fd" ]; then
     flock -u "$chain_fd" || { echo "release: FAIL: cannot release the chain lock on fd $chain_fd"; exit 1; }
   fi
-  echo "release: $1 waits for the sign-off slot at $(date +%H:%M:%S)"
+  echo "release: $1 waits for the sign-off slot at $(date +%H:%M:%S)${bars[*]:+, with the release bars}"
   flock -o "$lock_dir/.slot" bash -c 'echo "release: $1 took the sign-off slot at $(date +%H:%M:%S)"; shift; exec "$@"' \
-    slot "$1" $signoff_command "$@"
+    slot "$1" $signoff_command "$@" ${bars[@]+"${bars[@]}"}
   status=$?
   echo "release: $1 left the sign-off slot at $(date +%H:%M:%S), exit $status"
+  # A run with the release bars must leave release true in its report.
+  if [ ${#bars[@]} -gt 0 ]; then
+    out=""
+    previous=""
+    for word in "$@"; do
+      [ "$previous" = "--out" ] && out=$word
+      previous=$word
+    done
+    if python3 -c 'import json, sys; sys.exit(0 if json.load(open(sys.argv[1])).get("release") is True else 1)' \
+      "$out/report.json" 2> /dev/null; then
+      echo "release: $1 ran with the release bars: $out/report.json gives release true"
+    else
+      echo "release: FAIL: $1 was to run with the release bars, and $out/report.json does not give release true"
+      status=1
+    fi
+  fi
   if [ -n "$chain_fd" ]; then
     flock "$chain_fd" || { echo "release: FAIL: cannot take the chain lock again"; exit 1; }
   fi
@@ -57,6 +78,10 @@ echo "release: started $(date '+%Y-%m-%d %H:%M'), logs in $record"
 # Watch every sign-off run from outside for its peak memory.
 python3 scripts/peak_memory.py --interval 5 --out build/signoff/peak_memory.txt > "$record/peak_memory.log" 2>&1 &
 sampler=$!
+
+# The configurations whose sign-off runs with the release bars (--release), so that the bars of
+# the release that this run makes are judged on the release run's own build.
+release_bars=" spares "
 
 # run one part into its own log and note its result
 run_part() {
@@ -95,7 +120,9 @@ layout_then_signoff() {
   if run_part "$name-layout" "$make_program" "$@" {fd}>&-; then
     (
       export RELEASE_CHAIN_FD=$fd
-      run_part "signoff-$name" "$make_program" "signoff-$name" SIGNOFF_RUN="bash scripts/release_run.sh --slot"
+      local slot="bash scripts/release_run.sh --slot"
+      [[ $release_bars == *" $name "* ]] && slot="$slot --release-bars"
+      run_part "signoff-$name" "$make_program" "signoff-$name" SIGNOFF_RUN="$slot"
       flock -u "$fd"
     ) &
     exec {fd}>&-
