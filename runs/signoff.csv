@@ -89,3 +89,27 @@ rmsc_refs3,setup_slack_ns,0.026356
 rmsc_refs3,synth_cells,48564
 rmsc_refs3,timed_endpoints,47394
 rmsc_refs3,wire_length_um,506428
+rmsc_refs3_spares,bench_block_cycles,256
+rmsc_refs3_spares,bench_block_cycles_lat360,256
+rmsc_refs3_spares,bench_block_cycles_lat400,260
+rmsc_refs3_spares,bench_block_cycles_lat600,264
+rmsc_refs3_spares,bench_block_cycles_lat800,264
+rmsc_refs3_spares,bench_block_mean_cycles,257
+rmsc_refs3_spares,bench_block_mean_cycles_lat360,257
+rmsc_refs3_spares,bench_block_mean_cycles_lat400,263.7
+rmsc_refs3_spares,bench_block_mean_cycles_lat600,300.1
+rmsc_refs3_spares,bench_block_mean_cycles_lat800,336.5
+rmsc_refs3_spares,bench_frame_cycles,29030
+rmsc_refs3_spares,cell_area_um2,9969.15
+rmsc_refs3_spares,core_area_um2,35154.4
+rmsc_refs3_spares,die_area_um2,36840
+rmsc_refs3_spares,excepted_endpoints,1506
+rmsc_refs3_spares,exceptions,20
+rmsc_refs3_spares,hold_slack_ns,0.00079
+rmsc_refs3_spares,max_delays_ns,12.909
+rmsc_refs3_spares,period_ns,0.909
+rmsc_refs3_spares,power_mw,70.8644
+rmsc_refs3_spares,setup_slack_ns,0.031308
+rmsc_refs3_spares,synth_cells,48564
+rmsc_refs3_spares,timed_endpoints,47682
+rmsc_refs3_spares,wire_length_um,509204
