@@ -879,9 +879,12 @@ The cells are named ``spare_gNN_ROLE`` (``spare_g07_nand2``) and set
 dont_touch.
 
 A spare flop is already scannable, as full scan requires. Its clock comes
-from the ungated leaf of ``clk`` with the least slew among those whose buffer
-lies within 25 um of the group, and its scan enable from a ``scan_en`` net
-chosen the same way. The two flops of a group sit in the nearest chain, ahead
+from an ungated leaf of ``clk`` whose buffer lies within 25 um of the group
+(further only where none does), the one with the least cost: its slew, plus
+20 ps for each group that already takes it, plus 0.3 ps for each um of
+distance, so that neighbouring groups spread over several leaves. Its scan
+enable comes from a ``scan_en`` net chosen the same way among those driven by
+a buffer, inverter or hold buffer of drive x2 or more. The two flops of a group sit in the nearest chain, ahead
 of the chain flop nearest to the group, so the ``clk`` chains are 710 to 721
 flops long and a full shift takes about 7.2 us. The spare clock gate has the
 same clock and scan enable as the flops.

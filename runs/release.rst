@@ -391,3 +391,48 @@ on the working build with the same sign-off command (1.6d) while r5 ran
 (``make refs3-early``). It still requires the
 four scan-port exceptions to match a path before the chains are stitched, so
 the row in ``signoff/pending`` stays.
+
+Release 2.1
+-----------
+
+Release 2.1 adds the spare groups to the routed layout of 2.0
+(``runs/spares.rst``). Its release run builds the two chains side by side:
+the ``rmsc`` chain (1.0, then the ECOs of 1.1 and 1.2, then the check of
+their DEFs) and the ``rmsc_refs3`` chain (2.0, the check of its DEF, then the
+spare stage of 2.1 and the check of its DEF), each layout stage with its
+pinned thread count. Each sign-off run starts as soon as its layout is built
+and takes a slot that holds one sign-off run at a time, since one run of
+``rmsc_refs3`` peaked at 26.7 GB of the machine's 47 GB
+(``scripts/release_run.sh``). A sampler outside the runs records each
+run's peak memory.
+
+First run, r6
+~~~~~~~~~~~~~
+
+Run r6 started from a clean checkout of 7bb47ea with an empty ``build/``. The
+layouts of the five configurations were built in 24 minutes, and the DEFs of
+1.0, 1.1, 1.2 and 2.0 came out with their release sums. The sign-off runs of
+``rmsc`` (28 min) and ``rmsc_refs3`` (36 min) passed. That of
+``rmsc_refs3_spares`` passed every check but one, and every own check of the
+spare layout passed:
+
+.. code-block:: text
+
+   PASS  goals        6 of 6 items passed, 0 s
+           error run: runs/signoff.csv has no row for rmsc_refs3_spares: run once with --record, and commit it
+   SIGNOFF FAIL rmsc_refs3_spares (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The configuration had never been run with ``--record``, so the record check
+had no figures to compare with. Run r6 was stopped during the sign-off of
+``rmsc_eco1``, after 124 minutes, since it could no longer give a release.
+Run s1 then signed off the layout of r6 with ``--record`` (SIGNOFF PASS, 29
+checks, 31 min with nothing else running), and its 24 figures were committed
+as the row of ``rmsc_refs3_spares`` in ``runs/signoff.csv`` (1da0719).
+
+The routed DEF of 2.1 in r6 has the MD5 f4c92ecfe7c7720bfb6b8461fbaa8d80,
+which ``runs/rebuild_2.1.txt`` holds; from commit ea8fd34 on, the release
+run checks it (part ``spares-def``) with a self-test on a copy with one cell
+moved. From commit ecfaf96 on, the sign-off of ``rmsc_refs3_spares`` in the
+release run runs with the release bars, and the run fails unless its report
+gives ``release`` true, so the release bars of 2.1 are judged on the release
+run's own build without a sixth sign-off run after it.

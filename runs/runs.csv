@@ -76,3 +76,11 @@ q3,623084b,signoff,26.4,0.0,4.6,,0,9788.7,72396,release bars (--release) on the 
 ci9,859ae79,place,35.8,0.0,-2.4,,,7881.7,59650,CI run in a clean clone with an empty HOME: make -k -j 3 ci passes in 15 min 2 s with the lock design bench and early checks of rmsc_refs3 (synthesized netlist under its tool row and placed DEF) and the placed DEF of 1.0 equal to r4's
 r5,ca63cdb,signoff,26.4,0.0,4.6,2,0,9788.7,72396,release run of 2.0 from a clean checkout: make signoff in 208 min 31 s gave SIGNOFF PASS for rmsc (29 checks) rmsc_eco1 (30) rmsc_eco2 (30) and rmsc_refs3 (29) with every own check on the four layouts; DEFs of 1.0 1.1 and 1.2 equal their release sums and that of rmsc_refs3 equals d5's (f94ebf7b); make handoff-2.0 81 files with views 2.6 ps SS and 4.0 ps FF from the block; --release for rmsc_refs3 passes in 29 min 4 s
 ci10,e0f6989,place,35.8,0.0,-2.4,,,7881.7,59650,CI run in a clean clone with an empty HOME on the release 2.0 records: make -k -j 3 ci passes in 13 min 17 s
+k1,bc7719b,spares,,,,,,,,spare stage in the working tree on the routed database of 2.0: 72 groups 1800 cells 178.5 um2; each spare on the leaf with the nearest driver and the tie nets left to the repair: 2736 buffers behind tie cells and 93 pins over their transition limit; not taken further
+k2,bc7719b,spares,,,,,,,,as k1 with the tie nets dont_touch and each spare on the least-slew leaf within 25 um: no buffers behind ties but 11 clock pins over 60 ps and scan_en nets over 120 ps; not taken further
+k3,ffbbece,spares,26.6,0.0,2.1,,,9969.1,74230,spare stage of the commit: leaves chosen by driver within 25 um at slew plus 20 ps a group already on the net plus 0.3 ps/um; 34 hold buffers; route 0 antennas 6 markers; largest distance 23.52 um; utilization 52.83%; chains on clk 710 to 721; 10948 of 10948 flops on a chain once; the equivalence checker proves the copy without spares equal (flow figures)
+m1,bc7719b,route,,,,,,,,router markers read from the route and finish reports of the working build with the released DEFs: 4 in each layout of rmsc and 6 in rmsc_refs3; all M4 spacing in 0.032 um slots between stacked window banks (runs/markers.rst)
+ci11,56a426b,place,,,,,,,,CI run in a clean clone with an empty HOME: make -k -j 3 ci passes in 15 min 54 s with the spare self-tests on the generated layout (utilization band and overlap among them); the early run of rmsc_refs3 on the synthesized netlist is still open under its tool row with signoff 1.6d
+r6,7bb47ea,signoff,31.3,0.0,0.8,,0,9969.1,74230,first release run of 2.1 from a clean checkout (figures of rmsc_refs3_spares): SIGNOFF PASS for rmsc (28 min) and rmsc_refs3 (36 min) and for rmsc_refs3_spares every check but record (45 min) since runs/signoff.csv had no row for it; every own check of the spare layout passed; DEFs of 1.0 1.1 1.2 and 2.0 equal their release sums and that of 2.1 is f4c92ecf; peak 20.1 22.6 and 23.6 GB; stopped after 124 min during the sign-off of rmsc_eco1
+s1,7bb47ea,signoff,31.3,0.0,0.8,,0,9969.1,74230,signoff run --record of rmsc_refs3_spares on the layout of r6 with nothing else running: SIGNOFF PASS (29 checks) in 31 min; its 24 figures are the row of runs/signoff.csv
+ci12,1da0719,place,,,,,,,,CI run in a clean clone with an empty HOME beside the release run r7: make -k -j 3 ci passes in 13 min 47 s
