@@ -511,8 +511,9 @@ each.
        by side, each sign-off run starts as soon as its layout is built, and
        one runs at a time, because one run of ``rmsc_refs3`` peaked at 26.7
        GB. The plan's figure is about 200 minutes.
-     - The release run of 2.1 records its time and the peak memory of each
-       sign-off run (``runs/release.rst``).
+     - The release run r7 of 2.1 took 170 minutes for five configurations,
+       against 208 for four in r5, with peaks of 19.4 to 24.2 GB a sign-off
+       run (``runs/release.rst``).
    * - S4
      - A plain grid of about 24 um loses the points that fall on the tall
        macros, and a tile loader cell just east of the tile buffer's halo
@@ -530,5 +531,6 @@ each.
      - The outline joins the locked limits of ``rmsc_refs3`` now, with the
        band that the configuration of 2.0 held, and 2.0 is signed off again
        against the lock.
-     - SIGNOFF PASS of ``rmsc_refs3`` with the lock check and the die area
-       goal from the locked file (36,840 um2), in the release run.
+     - SIGNOFF PASS of ``rmsc_refs3`` and ``rmsc_refs3_spares`` with the
+       lock check and the die area goal from the locked file (36,840 um2), in
+       the release run r7.

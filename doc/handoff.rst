@@ -23,7 +23,11 @@ files keep the names of ``rmsc``, whose module name the derivative keeps.
 Items
 -----
 
-The items of release 2.0 come from the release run r5, built from a clean
+The items of release 2.1 come from the release run r7, built from a clean
+checkout with an empty ``build/`` (``runs/release.rst``): 82 files, the spare
+inventory among them, with the pin order checked and the views within 2.6 ps
+of the block at SS and 4.0 ps at FF. The items of release 2.0 come from the
+release run r5, built from a clean
 checkout with an empty ``build/`` (``runs/release.rst``): 81 files, with the
 pin order checked and the views within 2.6 ps of the block at SS and 4.0 ps at
 FF. Those of release 1.2 come from run r4, those of release 1.1 from run r3

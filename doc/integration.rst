@@ -427,7 +427,14 @@ their logic inputs are tied, their outputs are open, and the 144 spare flops
 shift in the scan chains. Their inventory in the hand-off of 2.1 gives each
 cell's group, type and place (``spares/spare_inventory.csv``).
 
-For the SoC, two things change. The ``clk`` chains hold 710 to 721 flops
+For the SoC, three things change. The ``clk`` chains hold 710 to 721 flops
 where they held 707 or 708, so a full shift at 100 MHz takes 721 cycles
 (7.2 us) plus the test's own, and the ATPG must take the chain lengths from
-the netlist of 2.1. The routed utilization is 52.83%, against 52.32% in 2.0.
+the netlist of 2.1. Hold at FF inside the block is met by 0.8 ps, against
+4.6 ps in 2.0, on the write data of the third patch buffer
+(``u_patch_loader.data0[16]`` to ``g_patch[2].u_patch_buffer.u_ram/wd_in[16]``),
+a path through an SRAM model whose timing is an estimate; a top level that
+times the block flat may read less. The clock slew grows to 42.6 ps at TT at
+a spare flop and the clock skew to 42.0 ps, both inside their limits. The
+routed utilization is 52.83%, against 52.32% in 2.0, and the workload power
+an estimated 70.9 mW against 70.5 mW (run r7, ``runs/spares.rst``).

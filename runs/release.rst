@@ -436,3 +436,98 @@ moved. From commit ecfaf96 on, the sign-off of ``rmsc_refs3_spares`` in the
 release run runs with the release bars, and the run fails unless its report
 gives ``release`` true, so the release bars of 2.1 are judged on the release
 run's own build without a sixth sign-off run after it.
+
+Release run r7
+~~~~~~~~~~~~~~
+
+Run r7 built all five configurations from a clean checkout of 1da0719 with an
+empty ``build/``, and the same build then gave the hand-off of 2.1:
+
+.. code-block:: text
+
+   make signoff          169 min 52 s, the two chains side by side, five sign-off runs one at a time
+   make handoff-2.1      2 min 27 s, the hand-off of rmsc_refs3_spares into build/handoff-2.1/ (82 files)
+   make view-check-2.1   the timing views against the block, built within make handoff-2.1
+
+.. code-block:: text
+
+   part             result    minutes
+   prerequisites    pass            0
+   rmsc-layout      pass            5
+   signoff-rmsc     pass           30
+   eco1-layout      pass            8
+   signoff-eco1     pass          130
+   eco2-layout      pass           12
+   signoff-eco2     pass          145
+   start-def        pass            0
+   refs3-layout     pass            6
+   signoff-refs3    pass          100
+   refs3-def        pass            0
+   spares-layout    pass            5
+   signoff-spares   pass           98
+   spares-def       pass            0
+
+   SIGNOFF PASS rmsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rmsc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rmsc_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rmsc_refs3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rmsc_refs3_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   release: signoff/rmsc_refs3_spares.toml ran with the release bars: build/signoff/rmsc_refs3_spares/report.json gives release true
+
+A part's minutes run from its start to the end of its own checks, and those
+of a sign-off part include the wait for the slot. Every own check passed on
+the five layouts. The routed DEFs kept their sums:
+
+.. code-block:: text
+
+   start_def: build/pnr/final.def rebuilt here   1776b70684e85175883db74522eccb04
+   start_def: build/eco1/pnr/final.def rebuilt here   cd24f5bcabc250bbd16856c9115a1b52
+   start_def: build/eco2/pnr/final.def rebuilt here   687da86814d27d9079306ef2c588d6ef
+   start_def: build/refs3/pnr/final.def rebuilt here   f94ebf7b1855b889c7a414c73499e3fe
+   start_def: build/spares/pnr/final.def rebuilt here   f4c92ecfe7c7720bfb6b8461fbaa8d80
+
+Each self-test of the checksum failed its copy with one cell moved, as it
+must. The sign-off figures of ``rmsc_refs3_spares`` equal those of r6 and s1
+but the bench's time (44.8 s against 51.0 s), and the record check passed 26
+of 26 items.
+
+The sampler's table of the sign-off runs follows. The runs of
+``rmsc-function``, the ``-ci`` runs and the three early runs between 14:38
+and 14:52 are those of CI run ci12, which ran in another checkout beside r7
+and which the sampler, watching every sign-off process of the machine, saw
+too. The five sign-off runs of the release ran one at a time:
+
+.. code-block:: text
+
+   config                             out                                      start                end                  minutes  peak GB
+   signoff/rmsc.toml                  build/signoff/rmsc                       2026-12-21 14:30:25  2026-12-21 14:59:14     28.8     19.4
+   signoff/rmsc_refs3.toml            build/signoff/rmsc_refs3                 2026-12-21 14:59:19  2026-12-21 15:29:18     30.0     24.2
+   signoff/rmsc_refs3_spares.toml     build/signoff/rmsc_refs3_spares          2026-12-21 15:29:23  2026-12-21 16:08:16     38.9     22.1
+   signoff/rmsc_eco1.toml             build/signoff/rmsc_eco1                  2026-12-21 16:08:21  2026-12-21 16:30:35     22.2     22.0
+   signoff/rmsc_eco2.toml             build/signoff/rmsc_eco2                  2026-12-21 16:30:45  2026-12-21 16:58:55     28.2     21.5
+   all runs together: peak 24.2 GB with 4 at once
+   machine: at most 26.6 GB of 47.2 GB in use while runs were seen
+
+The peak of a run is the sum of the resident memory of its processes, which
+counts shared pages more than once; the machine's own figure stayed at 26.6
+GB. By these peaks any two of the five runs would need 40.9 to 46.3 GB
+together, within 48 GB but leaving at most about 6 GB of the machine's 47.2
+GB for the layouts and the rest, so the runs stay one at a time. The five
+sign-off runs took 148 minutes of the 170, one after the other from the end
+of the first layout.
+
+``make handoff-2.1`` checked the pin order and compared the views with the
+block:
+
+.. code-block:: text
+
+   pins: 0 failed
+   compare: func SS, 12 group checks, largest port difference 2.6 ps (bayer_data[8] setup), 0 failed at a tolerance of 4 ps
+   compare: func FF, 12 group checks, largest port difference 4.0 ps (bayer_data[23] setup), 0 failed at a tolerance of 4 ps
+   handoff: 82 files in build/handoff-2.1, listed with their checksums in MANIFEST
+
+The FF difference lies at the tolerance, as in 2.0. The early sign-off on the
+synthesized netlist of ``rmsc_refs3`` ran again in CI runs ci11 and ci12 with
+the same sign-off command (1.6d); it still requires the four scan-port
+exceptions to match a path before the chains are stitched, so the row in
+``signoff/pending`` stays.

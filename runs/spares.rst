@@ -95,7 +95,8 @@ Both columns come from run r6, which built 2.0 and 2.1 from a clean checkout
 of 7bb47ea and signed off each (``runs/release.rst``): the sign-off reports of
 ``rmsc_refs3`` and ``rmsc_refs3_spares`` and the own checks of each layout.
 Power, leakage and the IR drop are the sign-off's estimates on abstract SRAM
-models, power at the workload at TT.
+models, power at the workload at TT. The release run r7 gave the same
+figures for both, the bench's time aside.
 
 ==============================================  ====================  ====================
 figure                                          2.0 (r6)              2.1 (r6)
