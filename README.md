@@ -134,7 +134,7 @@ Power and IR figures rest on abstract SRAM models and are estimates. Each level 
 Release 2.1 is **signed off** by the release run r7 (`runs/release.rst`):
 `make signoff` on a clean checkout of 1da0719 took 170 minutes and gave
 SIGNOFF PASS for `rmsc` (29 checks), `rmsc_eco1` (30), `rmsc_eco2` (30),
-`rmsc_refs3` (29) and `rmsc_refs3_spares` (29, with the release bars). Every
+`rmsc_refs3` (29) and `rmsc_refs3_spares` (30, with the release bars). Every
 own check passed on the five layouts, among them for `rmsc_refs3_spares` the
 largest distance to a group (23.52 um), the group count, area and
 utilization, fill changed only where a group went, every one of the 10,948
@@ -164,7 +164,7 @@ Open for release 2.1:
 
 Open for release 2.0 and 2.1:
 
-- The bench's twelve runs take 47 to 52 s on the gated RTL, over the 40 s
+- The bench's twelve runs take 45 to 52 s on the gated RTL, over the 40 s
   that the sign-off command advises for its gate-level and mutant runs
   (`tests/bench.rst`).
 - 20 mutants of the new lines of 2.0 are argued equivalent, not proved, and
