@@ -86,3 +86,4 @@ s1,7bb47ea,signoff,31.3,0.0,0.8,,0,9969.1,74230,signoff run --record of rmsc_ref
 ci12,1da0719,place,,,,,,,,CI run in a clean clone with an empty HOME beside the release run r7: make -k -j 3 ci passes in 13 min 47 s
 r7,1da0719,signoff,31.3,0.0,0.8,,0,9969.1,74230,release run of 2.1 from a clean checkout (figures of rmsc_refs3_spares): make signoff in 169 min 52 s gave SIGNOFF PASS for rmsc (29) rmsc_eco1 (30) rmsc_eco2 (30) rmsc_refs3 (29) and rmsc_refs3_spares (30 with the release bars and release true) with every own check on the five layouts; DEFs of 1.0 1.1 1.2 2.0 and 2.1 equal their sums; sign-off runs one at a time peaking at 19.4 to 24.2 GB
 h2,1da0719,handoff,,,,,,,,make handoff-2.1 and make view-check-2.1 on the build of r7: 82 files with the spare inventory; pin check passes; views 2.6 ps at SS and 4.0 ps at FF against a tolerance of 4 ps
+ci13,1ff7066,place,,,,,,,,CI run in a clean clone with an empty HOME on the records of release 2.1: make -k -j 3 ci passes in 13 min 28 s
