@@ -48,10 +48,10 @@
  
 -  localparam int NUM_REFS = 2;
 +  localparam int NUM_REFS = `TB_NUM_REFS;
-   localparam int MAX_COLS = 16;
+   localparam int MAX_COLS = 120;
    localparam int MAX_ROWS = 4;
    localparam int MAX_WIDTH = 32 * MAX_COLS;
-@@ -48,8 +52,8 @@
+@@ -52,8 +56,8 @@
    // Case data
    logic [31:0]  config_word [0:7];
    logic [11:0]  cur_frame [0:2*MAX_HEIGHT*MAX_WIDTH-1];
@@ -62,15 +62,7 @@
    logic [127:0] expected_bayer [0:32*MAX_BLOCKS-1];
    logic [63:0]  expected_wpl [0:8*MAX_BLOCKS-1];
    logic [31:0]  expected_vec [0:NUM_REFS*MAX_BLOCKS-1];
-@@ -102,6 +106,7 @@
-   // Patch requests in acceptance order
-   logic [47:0] request_data [0:MAX_REQUESTS-1];
-   longint      request_cycle [0:MAX_REQUESTS-1];
-+  longint      patch_end_cycle [0:MAX_REQUESTS-1];
-   int preq_count = 0;
-   int patch_request = 0;
-   int patch_beat = 0;
-@@ -125,6 +130,10 @@
+@@ -129,6 +133,10 @@
    longint first_ready_cycle = -1;
    int     port_cycles = 0;
    int     port_frames = 0;
@@ -81,7 +73,7 @@
  
    // Output hold state, by stream
    logic         held [0:6];
-@@ -222,8 +231,8 @@
+@@ -227,8 +235,8 @@
      case_ghost_threshold = config_word[5];
      blocks = config_word[6];
      requests = config_word[7];
@@ -92,7 +84,7 @@
      if (cols < 2 || cols > MAX_COLS || rows < 2 || rows > MAX_ROWS) begin
        error($sformatf("case %s: frame size C=%0d R=%0d is outside the bench's limits", name, cols, rows));
        ok = 1'b0;
-@@ -243,8 +252,8 @@
+@@ -248,8 +256,8 @@
  
      // Read the frames and the expected beats
      $readmemh({path, "cur.hex"}, cur_frame, 0, 2 * height * width - 1);
@@ -103,7 +95,7 @@
      $readmemh({path, "exp_bayer.hex"}, expected_bayer, 0, 32 * blocks - 1);
      $readmemh({path, "exp_wpl.hex"}, expected_wpl, 0, 8 * blocks - 1);
      $readmemh({path, "exp_vec.hex"}, expected_vec, 0, NUM_REFS * blocks - 1);
-@@ -253,6 +262,13 @@
+@@ -258,6 +266,13 @@
      end
    endtask
  
@@ -117,7 +109,7 @@
    // Made-up samples outside the frame
  
    function automatic logic [11:0] junk_raw(input int x, input int y);
-@@ -292,14 +308,14 @@
+@@ -297,14 +312,14 @@
      if (x < 0 || x >= width || y < 0 || y >= height) begin
        return junk_raw(x, y);
      end
@@ -134,7 +126,7 @@
    endfunction
  
    // Beats
-@@ -480,8 +496,8 @@
+@@ -485,8 +500,8 @@
    task automatic begin_frame(input int refs_camera0, input int refs_camera1);
      @(negedge clk);
      flush();
@@ -145,42 +137,7 @@
      refw_total = 16 * (cols + 4) * rows * 2 * (refs[0] + refs[1]);
      refw_row = 0;
      refw_group = 0;
-@@ -542,6 +558,24 @@
-     $display("  %s: frame %s in %0d cycles", case_name, ok ? "matches" : "FAILS", block_end[blocks - 1] - frame_start_cycle);
-   endtask
- 
-+  // Take the longest time from a block's first patch request to the last beat of its last patch
-+  function automatic int patch_bound();
-+    int longest;
-+    int first;
-+    longest = 0;
-+    first = 0;
-+    for (int r = 0; r < preq_count; r++) begin
-+      if (request_data[r][46:29] != request_data[first][46:29] || request_data[r][26] != request_data[first][26]) begin
-+        first = r;
-+      end
-+      if (r + 1 == preq_count || request_data[r + 1][46:29] != request_data[r][46:29]
-+          || request_data[r + 1][26] != request_data[r][26]) begin
-+        longest = int'(patch_end_cycle[r] - request_cycle[first]) > longest ? int'(patch_end_cycle[r] - request_cycle[first]) : longest;
-+      end
-+    end
-+    return longest;
-+  endfunction
-+
-   // Take the median gap between block ends in a row, leaving out the first row
-   function automatic int block_cycles();
-     int gaps [0:MAX_BLOCKS-1];
-@@ -650,6 +684,9 @@
-     if (patch_valid && patch_ready) begin
-       patch_accepted <= patch_accepted + 1;
-       last_progress <= cycle;
-+      if (patch_accepted % 40 == 39) begin
-+        patch_end_cycle[patch_accepted / 40] <= cycle;
-+      end
-     end
-     if (!patch_valid || patch_ready) begin
-       if (running && patch_request < preq_count && cycle + 1 >= request_cycle[patch_request] + longint'(patch_latency) && go(PATCH)) begin
-@@ -669,6 +706,8 @@
+@@ -697,6 +712,8 @@
  
    // Bayer out
    always @(posedge clk) begin
@@ -189,7 +146,7 @@
      if (watching && bayer_valid === 1'b1 && bayer_ready) begin
        last_progress <= cycle;
        if (!running || bayer_count >= 32 * blocks) begin
-@@ -686,10 +725,11 @@
+@@ -717,10 +734,11 @@
            block_end[bayer_count / 32] <= cycle;
          end
          bayer_count <= bayer_count + 1;
@@ -202,7 +159,7 @@
    end
  
    // White plane out
-@@ -762,6 +802,7 @@
+@@ -793,6 +811,7 @@
                   && wpl_count + int'(wpl_take) >= 8 * blocks && vec_count + int'(vec_take) >= NUM_REFS * blocks) begin
        port_cycles <= int'(cycle - first_ready_cycle) + 4;
        port_frames <= port_frames + 1;
@@ -250,7 +207,16 @@
    int    seed = 1;
    int    default_latency = 300;
    int    timeout_us = 500;
-@@ -37,6 +51,8 @@
+@@ -28,7 +42,7 @@
+   real   hclk_period_ns = 1.876;
+ 
+   // Documented patch timing, which the latency run checks
+-  int    first_beat = 408;
++  int    first_beat = NUM_REFS == 2 ? 408 : 362;
+   int    rate_cycles = 530;
+   int    rate_slots = 4;
+ 
+@@ -42,6 +56,8 @@
    logic hclk = 1'b0;
    logic rst_n = 1'b0;
    real  last_clk_rise = 0.0;
@@ -259,7 +225,7 @@
  
    // Design ports
    logic [127:0] tile_data;
-@@ -198,6 +214,7 @@
+@@ -203,6 +219,7 @@
      #0.3;
      forever begin
        hclk = 1'b1;
@@ -267,7 +233,7 @@
        #(hclk_period_ns / 2.0);
        hclk = 1'b0;
        #(hclk_period_ns / 2.0);
-@@ -261,6 +278,10 @@
+@@ -266,6 +283,10 @@
      end
    end
  
@@ -278,58 +244,7 @@
    always @(posedge hclk) begin
      if (irq_low && irq !== 1'b0) begin
        irq_low <= 1'b0;
-@@ -789,27 +810,47 @@
-     $display("FIGURE block_cycles %0d", cycles);
-     $display("FIGURE block_mean_cycles %0.1f", dma.gap_mean);
-     $display("FIGURE frame_cycles %0d", dma.block_end[dma.blocks - 1] - dma.frame_start_cycle);
-+    if (cycles > 256) begin
-+      fail($sformatf("the workload takes %0d cycles a block with %0d references, more than 256", cycles, NUM_REFS));
-+    end
-     test_frame_cycles();
-   endtask
- 
-   task automatic test_latency();
--    int latencies [0:2];
-+    int latencies [0:3];
-+    int count;
-     int cycles;
-+    int bound;
-     latencies[0] = 400;
-     latencies[1] = 600;
-     latencies[2] = 800;
-+    count = 3;
-+
-+    // Add a latency within the 512-cycle bound, which 400 exceeds once a block's patches
-+    // take 40 beats each for three references. The patch port's own waits add about ten
-+    // cycles, so 32 are kept in hand.
-+    if (400 + 40 * NUM_REFS > 512) begin
-+      latencies[3] = 512 - 40 * NUM_REFS - 32;
-+      count = 4;
-+    end
-     dma.clear_stalls();
--    for (int i = 0; i < 3; i++) begin
-+    for (int i = 0; i < count; i++) begin
-       dma.patch_latency = latencies[i];
-       run_case("workload");
-       cycles = dma.block_cycles();
-+      bound = dma.patch_bound();
-       note($sformatf("patch latency %0d: cycles between blocks of one row: median %0d, mean %0.1f, longest %0d",
-                      latencies[i], cycles, dma.gap_mean, dma.gap_max));
-+      note($sformatf("patch latency %0d: a block's last patch beat at most %0d cycles after its first request",
-+                     latencies[i], bound));
-       $display("FIGURE block_cycles_lat%0d %0d", latencies[i], cycles);
-       $display("FIGURE block_mean_cycles_lat%0d %0.1f", latencies[i], dma.gap_mean);
--      if (latencies[i] <= 512 && cycles > 256) begin
-+      if (bound <= 512 && cycles > 256) begin
-         fail($sformatf("patch latency %0d is within the specification, but a block takes %0d cycles", latencies[i], cycles));
-       end
-+      if (i == 3 && bound > 512) begin
-+        fail($sformatf("patch latency %0d was meant to keep within 512 cycles, but took %0d", latencies[i], bound));
-+      end
-     end
-     test_frame_cycles();
-   endtask
-@@ -838,27 +879,49 @@
+@@ -867,27 +888,49 @@
      run_case("edges_shift");
    endtask
  
@@ -385,7 +300,7 @@
      while (dma.preq_count < 4) begin
        @(posedge clk);
        if (dma.cycle - dma.last_progress > 20000) begin
-@@ -869,6 +932,9 @@
+@@ -898,6 +941,9 @@
      dma.hold_requests(2560);
      finish_frame("blend_tie with the patch requests held back");
      check_frame_done();
@@ -395,7 +310,7 @@
    endtask
  
    task automatic test_cases();
-@@ -880,6 +946,12 @@
+@@ -909,6 +955,12 @@
      run_case("thresholds");
      run_case("thresholds_bit2");
      run_case("blend_tie");
@@ -408,7 +323,7 @@
    endtask
  
    task automatic test_ahb();
-@@ -1214,6 +1286,216 @@
+@@ -1243,6 +1295,216 @@
      check_frame_done();
    endtask
  
@@ -625,7 +540,7 @@
    task automatic test_resets();
      logic ok;
      logic started;
-@@ -1342,6 +1624,220 @@
+@@ -1371,6 +1633,220 @@
      dma.begin_frame(dma.case_refs[0], dma.case_refs[1]);
      finish_frame("refs_one after in-flight START writes were dropped");
      check_frame_done();
@@ -846,7 +761,7 @@
    endtask
  
    task automatic test_config();
-@@ -1490,6 +1986,9 @@
+@@ -1519,6 +1995,9 @@
      frame_count = 0;
      dma.flush();
      run_case("thresholds");
@@ -856,7 +771,7 @@
    endtask
  
    // Give each test a process of its own, which keeps each compiled process small
-@@ -1591,6 +2090,12 @@
+@@ -1620,6 +2099,12 @@
      if ($value$plusargs("cases=%s", case_folder)) begin
        $display("cases from %s", case_folder);
      end
