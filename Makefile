@@ -45,7 +45,7 @@ FINISH_INPUTS := $(PNR_DIR)/routed.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/corners.
 
 FORCE:
 
-.PHONY: FORCE function ci-function startup-cost grade-derates grade-derates-selftest fourstate fourstate-selftest own-checks equivalence-placed floorplan place check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest image early ci \
+.PHONY: FORCE function ci-function startup-cost rate-selftest grade-derates grade-derates-selftest fourstate fourstate-selftest own-checks equivalence-placed floorplan place check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest image early ci \
 	north-pins cts route finish gds views check-trunk check-trunk-selftest check-utilization check-scan \
 	check-scan-selftest signoff signoff-slack slvt-routed slvt-routed-selftest drop-map drop-map-selftest cell-origins
 
@@ -157,7 +157,7 @@ equivalence-placed: $(PNR_DIR)/placed.v
 	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/placed.v
 
 ci: ci-function fourstate grade-derates grade-derates-selftest synth place placed-def check-constraints check-constraints-selftest \
-	check-floorplan check-floorplan-selftest equivalence-placed early eco1-ci eco2-ci refs3-ci spares-selftest-ci
+	check-floorplan check-floorplan-selftest equivalence-placed early eco1-ci eco2-ci refs3-ci spares-selftest-ci rate-selftest
 
 # clock tree, timing and hold repair
 cts: $(PNR_DIR)/cts.odb
@@ -292,6 +292,11 @@ STARTUP_REPORT ?= build/signoff/rmsc-function/report.json
 
 startup-cost:
 	python3 scripts/startup_cost.py $(STARTUP_REPORT)
+
+# The latency run of each level must fail on the rate that the documents gave before and pass on
+# the documented one.
+rate-selftest: eco2-src refs3-src
+	python3 scripts/bench_rate.py selftest
 
 # SLVT share of the routed netlist, without fill, decap and taps
 slvt-routed: $(FINAL_DIR)/rmsc.v

@@ -1,0 +1,149 @@
+#!/usr/bin/env python3
+# Rate self-test of the top-level testbench
+
+import argparse
+import glob
+import json
+import os
+import re
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+LEVELS = (("eco2", "build/eco2/src/design.json"), ("refs3", "build/refs3/src/design.json"))
+REFERENCES = {2: "two references", 3: "three references"}
+
+# The documents gave these figures before the rate was measured, and the latency run must fail on them.
+OLD_FIRST_BEAT = {2: 433, 3: 393}
+OLD_RATE_CYCLES = 1024
+OLD_RATE_SLOTS = 6
+BEYOND = (0, 125, 225, 425)
+
+
+class Tally:
+    def __init__(self, name):
+        self.name = name
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, ok, message):
+        if ok:
+            self.passed += 1
+            print(f"pass: {message}")
+        else:
+            self.failed += 1
+            print(f"FAIL: {message}")
+
+    def finish(self):
+        print(f"{self.name}: {self.passed} passed, {self.failed} failed")
+        return 1 if self.failed or not self.passed else 0
+
+
+class Bench:
+    """The bench of one level, built from its patched design file."""
+
+    def __init__(self, level, design_path, work):
+        self.level = level
+        with open(os.path.join(ROOT, design_path)) as handle:
+            design = json.load(handle)
+        bench = design["bench"]
+        self.defines = bench.get("defines") or {}
+        self.refs = int(self.defines.get("TB_NUM_REFS", 2))
+        self.period = design["clocks"][0]["period_ns"]
+        self.work = work
+        os.makedirs(work, exist_ok=True)
+
+        # List the RTL, the bench, the SRAM models and the clock gate cell's model
+        cell_models = os.path.join(os.environ.get("FLOW_HOME", ""),
+                                   "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
+        if not os.path.isfile(cell_models):
+            raise OSError(f"the kit's cell models are missing ({cell_models})")
+        files = design["files"] + bench["files"] + sorted(glob.glob(os.path.join(ROOT, "macros", "*.v")))
+        self.list = os.path.join(work, f"{level}.f")
+        with open(self.list, "w") as handle:
+            for path in files:
+                handle.write(os.path.join(ROOT, path) + "\n")
+            handle.write(cell_models + "\n")
+            for name, value in self.defines.items():
+                handle.write(f"+define+{name}={value}\n")
+
+    def run(self, name, plusargs):
+        """Run the bench and return its last BENCH line, its ERROR lines and its figures."""
+        log = os.path.join(self.work, f"{self.level}_{name}.log")
+        print(f"{self.level}: {name} run {' '.join(plusargs)}, log {os.path.relpath(log, ROOT)}", flush=True)
+        command = ["bash", "tools/bench_sim.sh", log, self.list] + plusargs + [f"+period_ns={self.period}"]
+        status = subprocess.run(command, cwd=ROOT).returncode
+        try:
+            with open(log) as handle:
+                lines = handle.read().splitlines()
+        except OSError:
+            lines = []
+        verdicts = [line.strip() for line in lines if line.startswith("BENCH ")]
+        errors = [line for line in lines if line.startswith("ERROR: ")]
+        figures = {}
+        for line in lines:
+            match = re.match(r"FIGURE (\w+) (-?[0-9.]+)$", line.strip())
+            if match:
+                figures[match.group(1)] = float(match.group(2))
+        if not verdicts:
+            print(f"  {self.level}: the {name} run ended without a BENCH line (exit {status})")
+            for line in lines[-5:]:
+                print(f"  {line}")
+        return status, (verdicts[-1] if verdicts else None), errors, figures
+
+
+def show_points(figures):
+    points = sorted(int(key[len("block_cycles_f"):]) for key in figures if key.startswith("block_cycles_f"))
+    for first in points:
+        print(f"  first beat {first}: block {figures[f'block_cycles_f{first}']:.2f} cycles, "
+              f"L {figures.get(f'patch_cycles_f{first}', -1):.1f}")
+    return points
+
+
+def selftest(args):
+    tally = Tally("rate-selftest")
+    for level, design_path in LEVELS:
+        try:
+            bench = Bench(level, design_path, args.work)
+        except (OSError, KeyError, ValueError) as error:
+            tally.check(False, f"{level}: the bench cannot be set up: {error}")
+            continue
+
+        # Run the latency run with the old figures, which must fail at every point and for no other reason
+        old = OLD_FIRST_BEAT[bench.refs]
+        status, verdict, errors, figures = bench.run(
+            "old", ["+test=latency", f"+first_beat={old}", f"+rate_cycles={OLD_RATE_CYCLES}", f"+rate_slots={OLD_RATE_SLOTS}"])
+        show_points(figures)
+        expected = [old + step for step in BEYOND]
+        missing = [first for first in expected if not any(line.startswith(f"ERROR: rate at first beat {first}:")
+                                                         for line in errors)]
+        other = [line for line in errors if not line.startswith("ERROR: rate at first beat ")]
+        for line in errors:
+            print(f"  {line}")
+        tally.check(verdict == "BENCH FAIL" and not missing and not other,
+                    f"{level}, {REFERENCES[bench.refs]}, old figures (first beat {old}, (L + {OLD_RATE_CYCLES}) / "
+                    f"{OLD_RATE_SLOTS}): {verdict or 'no verdict'}, rate failures at "
+                    f"{len(expected) - len(missing)} of {len(expected)} points, {len(other)} other errors")
+
+        # Run it with the documented figures, which must pass
+        status, verdict, errors, figures = bench.run("documented", ["+test=latency"])
+        points = show_points(figures)
+        for line in errors:
+            print(f"  {line}")
+        tally.check(verdict == "BENCH PASS" and status == 0 and len(points) == len(BEYOND),
+                    f"{level}, {REFERENCES[bench.refs]}, documented figures: {verdict or 'no verdict'} "
+                    f"(exit {status}), {len(points)} points")
+    return tally.finish()
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Rate self-test of the top-level testbench")
+    parser.add_argument("mode", choices=("selftest",))
+    parser.add_argument("--work", help="folder of the lists, logs and cases")
+    args = parser.parse_args()
+    args.work = os.path.abspath(os.path.join(ROOT, args.work or "build/rate_selftest"))
+    return selftest(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
