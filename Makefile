@@ -45,7 +45,7 @@ FINISH_INPUTS := $(PNR_DIR)/routed.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/corners.
 
 FORCE:
 
-.PHONY: FORCE function ci-function startup-cost rate-selftest grade-derates grade-derates-selftest fourstate fourstate-selftest own-checks equivalence-placed floorplan place check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest image early ci \
+.PHONY: FORCE function ci-function startup-cost rate-selftest row-start grade-derates grade-derates-selftest fourstate fourstate-selftest own-checks equivalence-placed floorplan place check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest image early ci \
 	north-pins cts route finish gds views check-trunk check-trunk-selftest check-utilization check-scan \
 	check-scan-selftest signoff signoff-slack slvt-routed slvt-routed-selftest drop-map drop-map-selftest cell-origins
 
@@ -297,6 +297,11 @@ startup-cost:
 # the documented one.
 rate-selftest: eco2-src refs3-src
 	python3 scripts/bench_rate.py selftest
+
+# Row start-up cost of a frame of 120 block columns with prompt patches, at both reference counts.
+# The cases are written into build/row_start.
+row-start: eco2-src refs3-src
+	python3 scripts/bench_rate.py row-start
 
 # SLVT share of the routed netlist, without fill, decap and taps
 slvt-routed: $(FINAL_DIR)/rmsc.v

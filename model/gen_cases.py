@@ -18,6 +18,7 @@ CASES_DIR = os.path.join(ROOT, "tests", "cases")
 # Scenes are drawn larger than the frame so that displaced frames have content at the edges
 PAD = 64
 CHANNELS = ("W", "R", "G", "B")
+WORKLOAD_COLUMNS = 12
 
 
 @dataclass
@@ -186,8 +187,8 @@ def per_ref(lists, refs):
     return [entries[:refs] for entries in lists]
 
 
-def case_workload(refs):
-    config = model.FrameConfig(12, 2, (refs, refs), num_refs=refs)
+def case_workload(refs, cols=WORKLOAD_COLUMNS):
+    config = model.FrameConfig(cols, 2, (refs, refs), num_refs=refs)
     motions = per_ref([[(3, 0), (-5, 0), (1, -2)], [(6, 0), (-2, 0), (-4, 1)]], refs)
 
     # Put a zebra crossing under camera 0 so that candidates tie exactly
@@ -383,9 +384,9 @@ def case_last_pass(refs):
     return Case("last_pass", config, cur, frames, {"motions": motions})
 
 
-def case_list(refs):
+def case_list(refs, workload_columns=WORKLOAD_COLUMNS):
     cases = {
-        "workload": lambda: case_workload(refs),
+        "workload": lambda: case_workload(refs, workload_columns),
         "vectors": lambda: case_vectors(refs),
         "edges_shift": lambda: case_edges_shift(refs),
         "stripe1": lambda: case_stripe1(refs),
@@ -628,8 +629,14 @@ def main():
     parser.add_argument("--refs", type=int, default=model.NUM_REFS, choices=(2, 3),
                         help="references per camera, as NUM_REFS of the design (default %d)" % model.NUM_REFS)
     parser.add_argument("--out", help="folder of the cases, tests/cases or tests/cases/refsN by default")
+    parser.add_argument("--cols", type=int, default=WORKLOAD_COLUMNS,
+                        help="block columns of the workload case (default %d)" % WORKLOAD_COLUMNS)
     args = parser.parse_args()
-    cases = case_list(args.refs)
+    if not 2 <= args.cols <= 120:
+        parser.error("--cols must lie in 2 to 120")
+    if args.cols != WORKLOAD_COLUMNS and args.out is None:
+        parser.error("--cols %d gives another workload than the committed one, so give --out" % args.cols)
+    cases = case_list(args.refs, args.cols)
     unknown = [name for name in args.names if name not in cases]
     if unknown:
         parser.error("unknown case %s, choose from %s" % (", ".join(unknown), ", ".join(cases)))

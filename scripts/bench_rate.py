@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Rate self-test of the top-level testbench
+# Rate self-test and row start-up of the top-level testbench
 
 import argparse
 import glob
@@ -18,6 +18,8 @@ OLD_FIRST_BEAT = {2: 433, 3: 393}
 OLD_RATE_CYCLES = 1024
 OLD_RATE_SLOTS = 6
 BEYOND = (0, 125, 225, 425)
+
+ROW_COLUMNS = 120
 
 
 class Tally:
@@ -136,13 +138,55 @@ def selftest(args):
     return tally.finish()
 
 
+def row_start(args):
+    tally = Tally("row-start")
+    for level, design_path in LEVELS:
+        try:
+            bench = Bench(level, design_path, args.work)
+        except (OSError, KeyError, ValueError) as error:
+            tally.check(False, f"{level}: the bench cannot be set up: {error}")
+            continue
+
+        # Write the wide workload and the case that the workload run reads after it
+        cases = os.path.join(args.work, f"cases_refs{bench.refs}")
+        print(f"{level}: writing the workload of {ROW_COLUMNS} block columns and refs_one into "
+              f"{os.path.relpath(cases, ROOT)}", flush=True)
+        written = True
+        for command in (["workload", "--cols", str(ROW_COLUMNS)], ["refs_one"]):
+            result = subprocess.run([sys.executable, "model/gen_cases.py", *command, "--refs", str(bench.refs),
+                                     "--out", cases], cwd=ROOT, capture_output=True, text=True)
+            if result.returncode != 0:
+                print(result.stdout[-2000:] + result.stderr[-2000:])
+                written = False
+        if not written:
+            tally.check(False, f"{level}: the model could not write the cases")
+            continue
+
+        # Run the workload with prompt patches
+        status, verdict, errors, figures = bench.run(
+            f"c{ROW_COLUMNS}", ["+test=workload", "+patch_latency=0", f"+cases={os.path.relpath(cases, ROOT)}",
+                                "+timeout_us=2000"])
+        for line in errors:
+            print(f"  {line}")
+        cycles = figures.get("row_start_cycles")
+        if cycles is None:
+            tally.check(False, f"{level}: the workload run printed no FIGURE row_start_cycles")
+            continue
+        share = 100.0 * cycles / (256 * ROW_COLUMNS)
+        tally.check(True, f"{level}, {REFERENCES[bench.refs]}, C = {ROW_COLUMNS}, prompt patches: a row start costs "
+                          f"{cycles:.1f} cycles ({share:.2f}% of a row), block {figures.get('block_cycles', -1):.2f} "
+                          f"cycles, {verdict or 'no verdict'}")
+    return tally.finish()
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Rate self-test of the top-level testbench")
-    parser.add_argument("mode", choices=("selftest",))
+    parser = argparse.ArgumentParser(description="Rate self-test and row start-up of the top-level testbench")
+    parser.add_argument("mode", choices=("selftest", "row-start"))
     parser.add_argument("--work", help="folder of the lists, logs and cases")
     args = parser.parse_args()
-    args.work = os.path.abspath(os.path.join(ROOT, args.work or "build/rate_selftest"))
-    return selftest(args)
+    default = "build/rate_selftest" if args.mode == "selftest" else "build/row_start"
+    args.work = os.path.abspath(os.path.join(ROOT, args.work or default))
+    return selftest(args) if args.mode == "selftest" else row_start(args)
 
 
 if __name__ == "__main__":
