@@ -35,7 +35,9 @@ patch                                   changes
 ``design.patch``                        ``design.json`` pointing at the patched RTL and testbench
 ``release-1.2/rtl.patch``               the count, the held count, FRAME_CYCLES and the wire between
                                         them at 32 bits, REVISION 2
-``release-1.2/tb.patch``                the testbench checks of release 1.2
+``release-1.2/tb.patch``                the testbench checks of release 1.2, the DMA model's first
+                                        patch beat exactly at ``+patch_latency`` and the rate checks
+                                        of the workload and latency runs (``tests/bench.rst``, Rate)
 ``release-1.2/fourstate.patch``         the ID value of release 1.2
 ``release-1.2/design.patch``            ``design.json`` pointing at the 1.2 copy
 ======================================  ================================================================
@@ -113,7 +115,7 @@ patch                            changes
                                  tile loader, the patch loader and the packers
 ``release-2.0/tb.patch``         the reference count as the define ``TB_NUM_REFS``, the mixes, each
                                  reset alone at three references, the D2 sweep, the case
-                                 ``last_pass``, the latency check in the specification's terms
+                                 ``last_pass``, the first-beat bound of 362 cycles
 ``release-2.0/fourstate.patch``  ID 0x524D0023 in the four-state reset bench
 ``release-2.0/design.patch``     ``design.json`` pointing at the copy, with the bench define, the
                                  cases of ``tests/cases/refs3`` and the run switches
