@@ -21,6 +21,9 @@ BEYOND = (0, 125, 225, 425)
 
 ROW_COLUMNS = 120
 
+# At 60 frames a second both cameras give 2 x 2 x 135 x 60 block rows a second, which 1.1 GHz must cover.
+ROW_BUDGET = 1.1e9 / (2 * 2 * 135 * 60)
+
 
 class Tally:
     def __init__(self, name):
@@ -162,20 +165,46 @@ def row_start(args):
             tally.check(False, f"{level}: the model could not write the cases")
             continue
 
-        # Run the workload with prompt patches
-        status, verdict, errors, figures = bench.run(
-            f"c{ROW_COLUMNS}", ["+test=workload", "+patch_latency=0", f"+cases={os.path.relpath(cases, ROOT)}",
-                                "+timeout_us=2000"])
-        for line in errors:
-            print(f"  {line}")
-        cycles = figures.get("row_start_cycles")
-        if cycles is None:
-            tally.check(False, f"{level}: the workload run printed no FIGURE row_start_cycles")
+        # Run the workload with prompt patches, then with the first beat 300 cycles after each request
+        def wide_run(first):
+            status, verdict, errors, figures = bench.run(
+                f"c{ROW_COLUMNS}_f{first}", ["+test=workload", f"+patch_latency={first}",
+                                             f"+cases={os.path.relpath(cases, ROOT)}", "+timeout_us=2000"])
+            for line in errors:
+                print(f"  {line}")
+            return verdict, figures
+
+        for first in (0, 300):
+            verdict, figures = wide_run(first)
+            cycles = figures.get("row_start_cycles")
+            if cycles is None:
+                tally.check(False, f"{level}: the workload run at first beat {first} printed no FIGURE row_start_cycles")
+                continue
+            share = 100.0 * cycles / (256 * ROW_COLUMNS)
+            tally.check(True, f"{level}, {REFERENCES[bench.refs]}, C = {ROW_COLUMNS}, first beat {first}: a row start "
+                              f"costs {cycles:.1f} cycles ({share:.2f}% of a row), block "
+                              f"{figures.get('block_cycles', -1):.2f} cycles, {verdict or 'no verdict'}")
+
+        # Bisect for the last first-beat latency at which a row still fits the throughput's budget
+        low, high = 300, 700
+        rows = {}
+        while high - low > 1:
+            middle = (low + high) // 2
+            verdict, figures = wide_run(middle)
+            if "row_start_cycles" not in figures or "patch_cycles" not in figures:
+                break
+            rows[middle] = (256 * ROW_COLUMNS + figures["row_start_cycles"], figures["patch_cycles"])
+            print(f"  first beat {middle}: a row takes {rows[middle][0]:.1f} cycles, L {rows[middle][1]:.1f}")
+            if rows[middle][0] <= ROW_BUDGET:
+                low = middle
+            else:
+                high = middle
+        if low not in rows or high not in rows:
+            tally.check(False, f"{level}: the search for the budget's latency stopped without both ends")
             continue
-        share = 100.0 * cycles / (256 * ROW_COLUMNS)
-        tally.check(True, f"{level}, {REFERENCES[bench.refs]}, C = {ROW_COLUMNS}, prompt patches: a row start costs "
-                          f"{cycles:.1f} cycles ({share:.2f}% of a row), block {figures.get('block_cycles', -1):.2f} "
-                          f"cycles, {verdict or 'no verdict'}")
+        tally.check(True, f"{level}, {REFERENCES[bench.refs]}: a row of {ROW_COLUMNS} blocks fits {ROW_BUDGET:.1f} "
+                          f"cycles up to first beat {low} (L {rows[low][1]:.1f}, {rows[low][0]:.1f} cycles) and not "
+                          f"at {high} (L {rows[high][1]:.1f}, {rows[high][0]:.1f} cycles)")
     return tally.finish()
 
 
