@@ -76,10 +76,12 @@ and the flow's checks.
    * - L5
      - The patch latency bound and its cost were not derived.
      - moderate
-     - The rate is ``6/(4 + L/256)`` of nominal. The DMA must return patches
-       within 512 cycles.
-     - Run ``latency``: the workload at 400, 600 and 800 cycles with the
-       figure of each.
+     - The four patch slots set the rate: one block per 256 cycles while the
+       last patch beat comes within 494 cycles of the block's first request,
+       and ``(L + 530) / 4`` cycles a block beyond it. The DMA must meet the
+       494-cycle bound.
+     - Run ``latency``: the workload at the first-beat bound and at three
+       latencies beyond it, judged on the mean block time.
    * - L6
      - Nothing said what happens with fewer valid references.
      - minor
@@ -156,8 +158,8 @@ and the flow's checks.
      - A read in the data phase of a write to the same register loaded the
        old value into the read data flops.
      - serious
-     - A read that directly follows a write gets one wait state and returns
-       the value after the write.
+     - A read whose address phase is the data phase of an OKAY write to this
+       slave gets one wait state and returns the value after the write.
      - Run ``ahb``: back-to-back write and read of CONF_THRESHOLD, and an
        INT_STATUS clear followed by a read.
    * - R3
@@ -420,23 +422,18 @@ hold cells, and found R3-1 to R3-3. Test names are the testbench runs of
        their release checksums, and CI compares the placed DEF of 1.0 with
        that of run r4.
    * - R3-1
-     - The DMA must return a block's last patch beat within 512 cycles of
-       its first request, and three patches of 40 beats take 120 beats. A
-       DMA with a first-beat latency of 420 cycles lands the last beat at
-       499 cycles with two references and at 539 with three, so the fill
-       waits and the rate falls to 6/(4 + 539/256) = 0.983 of nominal. The
-       row start (3 x 80 ``refw`` beats, 480 cycles) and the latency at
-       which the 10% allowance is used up (649 cycles) also change.
+     - Three patches of 40 beats take 120 beats, so at the same bound on a
+       block's last patch beat the DMA has 40 cycles less for its first
+       beat. The row start (3 x 80 ``refw`` beats) and the latency at which
+       the 10% allowance is used up also change.
      - moderate
-     - No change to the hardware. The specification and the integration
-       notes give the DMA requirement at three references as a first patch
-       beat within 393 cycles of the request, with gap-free beats, beside
-       the 512-cycle rule, and give the row start and the break-even
-       latency at three references.
-     - Run ``latency`` of ``rmsc_refs3``: the workload with a patch latency
-       of 360 cycles (last beat 491 cycles after the first request)
-       measures 256 cycles a block, and one of 400 cycles (531, beyond the
-       bound) measures 260, as the rate formula allows.
+     - No change to the hardware. The specification gives the first-beat
+       latency for gap-free beats at both reference counts (408 and 362
+       cycles), the row start (198 and 358 cycles of a 120-block row) and
+       the break-even latency, and the integration notes refer to them.
+     - Run ``latency`` of ``rmsc_refs3``: the workload at a first-beat
+       latency of 362 cycles measures 256.00 cycles a block on average, and
+       the points beyond it lie within 1% of ``(L + 530) / 4``.
    * - R3-2
      - The plan's data-flow section still gives a die of about 221 x 138 um
        at three references, whose core would be filled to 60 to 64% and

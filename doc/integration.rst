@@ -158,7 +158,9 @@ restart in this order:
 
 ``hresetn`` alone returns the registers to their defaults and drops ``irq``.
 The core finishes the frame that it holds without reporting it, and
-FRAME_DONE stays clear and FRAME_COUNT does not count it.
+FRAME_DONE stays clear and FRAME_COUNT does not count it. After ``hresetn``,
+restart as after ``rst_n``, because a START that was pending may have been
+withdrawn or may run unreported.
 
 Frame cycle count
 -----------------
@@ -186,36 +188,27 @@ DMA requirements
 
 - Each stream follows valid and ready as ``doc/interface.rst`` states, and the
   DMA serves the seven streams independently.
-- The last beat of a block's last patch must arrive within 512 cycles of the
-  acceptance of that block's first patch request.
+- The last beat of a block's last patch must arrive within 494 cycles of the
+  acceptance of that block's first patch request. With gap-free beats that
+  needs the first beat within the latency that the specification gives for
+  the number of valid references (Patch latency).
 - Samples outside the frame may carry any value.
 
 Patch latency
 ~~~~~~~~~~~~~
 
-Above 512 cycles the engine still produces the same output, but it runs
-slower. Each block holds a tile buffer slot until its resample ends, and the
-search waits once four patch slots are reserved, so longer latency stretches
-the block time. The section "Patches" of the specification gives the rate as
-``6 / (4 + L/256)`` of nominal for a latency of ``L`` cycles.
+Beyond 494 cycles the engine still produces the same output, but it runs
+slower, because a block's search waits for one of four patch slots and each
+slot is held from its block's search end to its fill end. A block then takes
+``(L + 530) / 4`` cycles on average for a latency of ``L`` cycles
+(specification, Patch latency).
 
-The testbench's latency run (``+test=latency``) measures the effect on the
-workload case (two references, 96 blocks). The testbench counts its latency
-from the acceptance of each request to the first beat that it offers for it.
-With two references the last beat of the block's last patch comes at least 79
-cycles after that, because each patch is 40 beats.
-
-=================  ======  =====  =======  ============
-testbench latency  median  mean   longest  frame cycles
-=================  ======  =====  =======  ============
-400                256     256.4  259      27,803
-600                259     291.1  437      31,121
-800                283     331.6  620      35,012
-=================  ======  =====  =======  ============
-
-The figures are cycles between consecutive blocks of one block row, from the
-testbench of run r1. All three frames matched the model. At 600 cycles a
-block takes 14% longer on average, and at 800 cycles 30% longer.
+The latency runs of the testbench measure this at both reference counts with
+gap-free patch beats (``tests/bench.rst``, Rate). At the first-beat bound
+every block of a row from the ninth on takes exactly 256 cycles, and 125 to
+425 cycles beyond it the mean block time lies within 0.4% of
+``(L + 530) / 4``. A first beat 125 cycles beyond the bound makes a block
+take 12% longer (runs t2 and t3, ``runs/rate.rst``).
 
 Power and IR drop
 -----------------
@@ -388,12 +381,12 @@ The 125 west pins lie between y = 6.3 and 54.4 um.
 DMA
 ~~~
 
-With three valid references a block's patches are 120 beats, so the DMA must
-send a block's first patch beat within 393 cycles of its first request for
-the last beat to arrive within the 512 cycles that the engine needs for the
-full rate. In the testbench a latency of 360 cycles kept 256 cycles a block
-and one of 400 cycles gave 260. A block row's start now takes 240 ``refw``
-beats.
+The patch latency bound of 494 cycles holds at three references. A block's
+patches are then 120 beats, so the DMA must send a block's first patch beat
+within 362 cycles of its first request (specification, Patch latency), and
+the latency run of its bench checks the rate beyond that. A block
+row's start takes 240 ``refw`` beats and costs 358 cycles of a 120-block row,
+against 198 with two references (specification, Start of a stripe row).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

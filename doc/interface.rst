@@ -53,7 +53,8 @@ the transfer. The engine may raise or drop ``ready`` at any time, and it raises
 an output's ``valid`` only when it holds the beat. The DMA serves the seven
 streams independently. Each stream carries its beats in the block order of the
 specification, and the engine never makes one stream wait on another beyond
-the buffer depths of the specification.
+the buffer depths of the specification. No stream transfers a beat between a
+frame's end and the engine's acceptance of the next START.
 
 The ``refw`` stream carries, for each block row of each camera with at least
 one valid reference, the groups 0 to ``C+3`` in order, and for each group the
@@ -106,9 +107,10 @@ port                direction  width               budget (ps)  meaning
 ``scan_out``        out        16                  2,000        scan chain outputs, in ``shift``
 ==================  =========  ==================  ===========  =======================================
 
-``rst_n`` must stay asserted for at least three ``hclk`` cycles, so that the
-``hclk`` copy of it sees every pulse. The scan budgets hold against the 10 ns
-shift clock. Scan chain 15 is on
+Either clock may run at any frequency up to its rated one. ``hresetn`` must
+stay asserted for at least one ``hclk`` cycle and ``rst_n`` for at least
+three, and each for at least two ``clk`` cycles. The scan budgets hold
+against the 10 ns shift clock. Scan chain 15 is on
 ``hclk`` and the others on ``clk``.
 
 AHB-Lite slave
@@ -119,9 +121,9 @@ so it gives a zero-wait OKAY to IDLE and BUSY transfers with ``ahb_hsel`` high
 and returns read data in the first data phase. A transfer is taken when
 ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1.
 
-- Word transfers to a word address complete with no wait state, except a read
-  that directly follows a write, which gets one wait state and returns the
-  value after that write.
+- Word transfers to a word address complete with no wait state, except that
+  a read whose address phase is the data phase of an OKAY write to this slave
+  gets one wait state, and returns the value after that write.
 - A transfer with ``ahb_hsize`` other than word, or with ``ahb_haddr[1:0]``
   other than 0, gets the two-cycle ERROR response and changes nothing.
 - Addresses that hold no register read 0 and ignore writes, with OKAY.
@@ -190,17 +192,20 @@ the frame's budget. Software that masks the register to bits 23..0, or takes
   FRAME_DONE set over several frames, FRAME_COUNT tells it how many frames
   ended since its last read.
 - It reads 0 after ``hresetn``, including while the retimed reset is low.
-- ``rst_n`` alone ends a running frame as FRAME_ABORTED: FRAME_CYCLES keeps the
-  count of the last frame done, and the next frame is counted from its own
-  acceptance.
+- A frame that ``rst_n`` alone aborts leaves FRAME_CYCLES at the count of the
+  last frame done, and the next frame is counted from its own acceptance.
 - ``hresetn`` alone clears FRAME_CYCLES to 0. The frame that the core
   finishes after it is not reported, so FRAME_CYCLES stays 0 until the end of
   a frame started after the reset.
 
 A frame's end and the acceptance of a START that was pending at it leave the
 ``clk`` domain on the same edge, and their synchronizers may deliver them to
-``hclk`` in either order. Both orders give the same FRAME_DONE, FRAME_COUNT,
-FRAME_CYCLES and BUSY (release 1.1, finding E1 of ``doc/design_review.rst``).
+``hclk`` in either order. Both orders give the same FRAME_DONE, FRAME_COUNT
+and FRAME_CYCLES (release 1.1, finding E1 of ``doc/design_review.rst``).
+Where the end arrives first, BUSY reads 0 in the ``hclk`` cycles between the
+two. A START pending at a frame's end is accepted on the second ``clk`` edge
+after the frame's last transfer, so the next frame's ``tile_ready`` first
+rises on the fifth edge after that transfer.
 
 Where requests meet
 -------------------
@@ -221,7 +226,7 @@ write in the first cycle after ``hresetn`` ends                     taken
 read in the first cycle after ``hresetn`` ends                      returns the reset value
 read of FRAME_CYCLES in the cycle that it updates                   returns the old or the new value, never a mix of bits
 START pending at a frame's end                                      both frames are reported; each FRAME_CYCLES is its own frame's count
-``rst_n`` while a frame runs                                        FRAME_ABORTED sets; FRAME_CYCLES keeps the last frame done
+``rst_n`` while BUSY is 1                                           FRAME_ABORTED sets; FRAME_CYCLES keeps the last frame done
 ``rst_n`` near a frame's end                                        from two ``clk`` cycles before its last transfer to four ``hclk`` cycles after it, either FRAME_DONE with the new count or FRAME_ABORTED with FRAME_CYCLES unchanged
 ``rst_n`` ends, START in the first cycle after                      the frame is counted from its acceptance, as any other
 ``hresetn`` while a frame runs, or before its FRAME_DONE sets       FRAME_CYCLES reads 0 until a frame started after the reset is done, also with a START pending at the old frame's end
@@ -266,9 +271,8 @@ REFS_VALID             each camera's field still has two bits, so it holds 0 to 
 ``refw_data``          16 beats per valid reference per block, in reference order
 =====================  ==========================================================================
 
-The DMA must still return the last beat of a block's last patch within 512
-cycles of the acceptance of the block's first request. Three patches take 120
-beats, so with gap-free beats the first beat must come within 393 cycles of
-that request (433 with two references). A DMA that is slower than that lowers
-the rate as the specification states.
+The patch latency bound of the specification (Patch latency) holds at three
+references. Three patches take 120 beats, so with gap-free beats the first
+beat must come within 362 cycles of the block's first request, where two
+references allow 408.
 

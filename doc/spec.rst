@@ -303,11 +303,50 @@ reference. The request's last flag is set on the requests of the frame's last
 block in block order, so no request carries it when camera 1 has no valid
 reference.
 
-The DMA must return the last beat of a block's last patch within 512 cycles of
-the acceptance of that block's first request. Longer latency lowers the rate
-to ``6 / (4 + L/256)`` of nominal for a latency of ``L`` cycles, because the
-tile buffer holds six slots, and at ``L`` = 674 cycles the 10% allowance is
-spent.
+Patch latency
+~~~~~~~~~~~~~
+
+The patch latency ``L`` of a block runs from the acceptance of its first
+request to the transfer of the last beat of its last patch. A block's patch
+slot is held from the end of its search to the end of its fill, and a search
+waits at its start for a free slot, so one turn of a slot takes ``L + 530``
+cycles (run t1, ``runs/rate.rst``):
+
+================================================  ======
+step                                              cycles
+================================================  ======
+search, from its start to its end                 250
+end of search to the first request's acceptance   3
+patch latency                                     ``L``
+last patch beat to the start of the fill          3
+fill                                              273
+end of fill to the start of the next search       1
+================================================  ======
+
+The four slots turn once in four block times, so the rate stays one block per
+256 cycles while ``L + 530`` is at most 1,024, that is ``L`` at most 494
+cycles. The DMA must meet this bound at every reference count. Beyond it a
+block takes ``(L + 530) / 4`` cycles on average, a rate of ``1024 / (L + 530)``
+of nominal.
+
+The fill's reads of a patch buffer go ahead of the load's writes, which holds
+``patch_ready`` low for 6 cycles of a block's patches with two valid
+references and 12 with three. A first beat that the DMA offers ``F`` cycles
+after the edge that accepts the request is taken on the next edge at the
+earliest, so with gap-free beats ``L`` is ``F`` plus the block's patch beats
+plus those waits, and the bound needs these first-beat latencies:
+
+==========  ===========  ======================================
+references  patch beats  first beat after the first request
+==========  ===========  ======================================
+2           80           at most 408 cycles
+3           120          at most 362 cycles
+==========  ===========  ======================================
+
+At 60 frames a second a block row of 120 blocks may take 33,950 cycles
+(1.1 GHz over 32,400 rows a second), which leaves 10% for the row start and
+DRAM stalls. Counting the row start, a patch latency near 593 cycles spends
+it with two references, and near 587 with three (run t5).
 
 Fill
 ----
@@ -440,9 +479,14 @@ Start of a stripe row
 Each block row of a camera starts with an empty search window. Groups 0 to 4
 (80 ``refw`` beats per valid reference) must arrive before the row's first
 search, and the loader writes a window bank at one row a cycle, so a beat of
-two rows takes two cycles. With two valid references the row's start costs
-about 320 cycles, against 30,720 cycles for a row of 120 blocks: about 1%,
-within the 10% that the throughput allows for start-up and DRAM stalls.
+two rows takes two cycles. The row start is what a row takes beyond 256 cycles
+a block, counted at the ports between the first Bayer beats of the first
+blocks of consecutive rows. With every reference valid and a prompt DMA, a
+row of 120 blocks takes 120 x 256 + 198 cycles with two references and
+120 x 256 + 358 with three, so the start costs 0.64% and 1.17% of the row,
+within the 10% that the throughput allows for start-up and DRAM stalls. A
+slower patch stream lengthens it: with the first patch beat 300 cycles after
+its request, the start takes 207 and 414 cycles (run t5, ``runs/rate.rst``).
 
 Clocks and resets
 -----------------
@@ -498,11 +542,14 @@ Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` alone clears the whole datapath, its copy of the configuration and
-every stream interface. The registers keep their values. If a frame was
-running, INT_STATUS.FRAME_ABORTED is set. After the reset every ``*_ready`` and
-``*_valid`` stays low until the next START, because the streams carry no start
-of frame and the DMA may be part way through a tile. Software restarts in this
-order: stop and flush the DMA's seven channels, write START, restart the DMA.
+every stream interface. The registers keep their values. FRAME_ABORTED sets
+when the ``hclk`` copy of ``rst_n`` asserts while BUSY is 1, or on the edge on
+which the acceptance of a START arrives. A frame that BUSY does not show, such
+as one that the core finishes after ``hresetn``, ends without it. After the
+reset every ``*_ready`` and ``*_valid`` stays low until the next START, because
+the streams carry no start of frame and the DMA may be part way through a
+tile. Software restarts in this order: stop and flush the DMA's seven
+channels, write START, restart the DMA.
 
 ``hresetn`` alone returns the registers to their defaults and drops ``irq``.
 The core finishes the frame that it holds with its own copy of the
@@ -510,7 +557,9 @@ configuration, then idles until a START. That frame's completion is not
 reported: FRAME_DONE stays clear and FRAME_COUNT does not count it. From
 release 1.1 this holds also when a START written after the reset is pending
 at that frame's end, because the core sends no frame-done event for a frame
-that it accepted before ``hresetn``.
+that it accepted before ``hresetn``. After ``hresetn``, restart as after
+``rst_n``, because a START that was pending may have been withdrawn or may run
+unreported.
 
 End of frame
 ~~~~~~~~~~~~
@@ -702,7 +751,9 @@ for it, and every limit of ``rmsc`` except the cell ceiling and the outline.
 The ID register reads 0x524D0023. Each block carries 40 tile beats, 48
 reference white beats, 3 patch requests, 120 patch beats, 32 Bayer beats, 8
 white plane beats and 3 vector beats, each on its own stream within 256
-cycles, so the rate stays one block per 256 cycles.
+cycles, so the rate stays one block per 256 cycles. The patch latency bound
+and the row start are given for both reference counts under Patch latency and
+Start of a stripe row.
 
 Memories
 ~~~~~~~~
@@ -718,17 +769,6 @@ vector row buffer   fakeram_256x64     1      per camera and block column       
 
 The fourteen macros take 8,426.9 um2. A vector row buffer word holds the
 three references' fields in bits 53..0, and bits 63..54 are written as 0.
-
-Patch latency
-~~~~~~~~~~~~~
-
-The DMA requirement is the same: the last beat of a block's last patch within
-512 cycles of the acceptance of the block's first request. With three valid
-references a block's patches are 120 beats, so with gap-free beats the first
-patch beat must come within 393 cycles of that request. Three references also
-make the start of a block row longer: 240 ``refw`` beats at two cycles a beat,
-480 cycles, which is 1.6% of a row of 120 blocks. Counting that start, the 10%
-allowance is spent at a latency ``L`` of 649 cycles.
 
 Register clock gating
 ~~~~~~~~~~~~~~~~~~~~~
