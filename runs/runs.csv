@@ -87,3 +87,10 @@ ci12,1da0719,place,,,,,,,,CI run in a clean clone with an empty HOME beside the 
 r7,1da0719,signoff,31.3,0.0,0.8,,0,9969.1,74230,release run of 2.1 from a clean checkout (figures of rmsc_refs3_spares): make signoff in 169 min 52 s gave SIGNOFF PASS for rmsc (29) rmsc_eco1 (30) rmsc_eco2 (30) rmsc_refs3 (29) and rmsc_refs3_spares (30 with the release bars and release true) with every own check on the five layouts; DEFs of 1.0 1.1 1.2 2.0 and 2.1 equal their sums; sign-off runs one at a time peaking at 19.4 to 24.2 GB
 h2,1da0719,handoff,,,,,,,,make handoff-2.1 and make view-check-2.1 on the build of r7: 82 files with the spare inventory; pin check passes; views 2.6 ps at SS and 4.0 ps at FF against a tolerance of 4 ps
 ci13,1ff7066,place,,,,,,,,CI run in a clean clone with an empty HOME on the records of release 2.1: make -k -j 3 ci passes in 13 min 28 s
+t1,66c41f4,bench,,,,,,,,probe of the patch slot turn in local copies of the 1.2 and 2.0 benches (not kept): 250 + 3 + L + 3 + 273 + 1 cycles at both reference counts; full rate up to L = 494 (first beat 408 with two references and 362 with three); patch_ready low 6 and 12 cycles a block; at a first beat of 433 and 393 a block takes 262.25 and 263.75 cycles on average
+t7,66c41f4,place,,,,,,,,early sign-off of the synthesized netlist of rmsc_refs3 tried again with signoff 1.6d (make refs3-early): exceptions still require the four scan-port exceptions before stitching; the tool row stays and refs3-early-placed stands in
+t2,a8a8e17,bench,,,,,,,,signoff run --only design bench coverage mutants gatesim goals --record of rmsc_eco2 on the restored rate checks: the five function checks pass (coverage 99.0% lines 98.1% branches; mutants 29 of 30 and 18 of 20); 256.00 cycles a block; latency run 256.00 at a first beat of 408 (L 494.0) and 287.25 312.25 361.69 beyond it; goals fail only for the layout figures that --only leaves out
+t3,a8a8e17,bench,,,,,,,,as t2 for rmsc_refs3: the five function checks pass (coverage 98.9% lines 98.0% branches; mutants 29 of 30 and 20 of 20); 256.00 cycles a block; latency run 256.00 at 362 (L 494.0) and 287.25 312.25 362.25 beyond it; twelve bench runs 30.7 s
+t5,6668633,bench,,,,,,,,make row-start on frames of 120 block columns: row start 198 and 358 cycles with a prompt DMA and 207 and 414 at a first beat of 300; a row fits 33950.6 cycles up to a first beat of 510 (L 593.0) with two references and 459 (L 587.2) with three
+t6,6668633,bench,,,,,,,,make rate-selftest: the latency runs of 1.2 and 2.0 fail at all four points with the old figures (first beat 433 or 393 and (L + 1024) / 6) and pass with the documented ones; 4 passed in 17 s
+t4,a8a8e17,bench,,,,,,,,as t3 for rmsc_refs3_spares (the bench of 2.0 on the spare layout's netlists): the five function checks pass with the figures of t3; twelve bench runs 27.4 s

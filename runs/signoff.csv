@@ -44,14 +44,18 @@ rmsc_eco1,synth_cells,44951
 rmsc_eco1,timed_endpoints,38100
 rmsc_eco1,wire_length_um,371083
 rmsc_eco2,bench_block_cycles,256
-rmsc_eco2,bench_block_cycles_lat400,256
-rmsc_eco2,bench_block_cycles_lat600,259
-rmsc_eco2,bench_block_cycles_lat800,283
-rmsc_eco2,bench_block_mean_cycles,256.4
-rmsc_eco2,bench_block_mean_cycles_lat400,256.4
-rmsc_eco2,bench_block_mean_cycles_lat600,291.1
-rmsc_eco2,bench_block_mean_cycles_lat800,331.6
-rmsc_eco2,bench_frame_cycles,27703
+rmsc_eco2,bench_block_cycles_f408,256
+rmsc_eco2,bench_block_cycles_f533,287.25
+rmsc_eco2,bench_block_cycles_f633,312.25
+rmsc_eco2,bench_block_cycles_f833,361.69
+rmsc_eco2,bench_block_longest_cycles,256
+rmsc_eco2,bench_frame_cycles,27704
+rmsc_eco2,bench_patch_cycles,388
+rmsc_eco2,bench_patch_cycles_f408,494
+rmsc_eco2,bench_patch_cycles_f533,616.5
+rmsc_eco2,bench_patch_cycles_f633,716.5
+rmsc_eco2,bench_patch_cycles_f833,914.8
+rmsc_eco2,bench_row_start_cycles,306
 rmsc_eco2,cell_area_um2,8009.46
 rmsc_eco2,core_area_um2,27322.6
 rmsc_eco2,die_area_um2,28811.1
@@ -66,16 +70,18 @@ rmsc_eco2,synth_cells,45014
 rmsc_eco2,timed_endpoints,38197
 rmsc_eco2,wire_length_um,375410
 rmsc_refs3,bench_block_cycles,256
-rmsc_refs3,bench_block_cycles_lat360,256
-rmsc_refs3,bench_block_cycles_lat400,260
-rmsc_refs3,bench_block_cycles_lat600,264
-rmsc_refs3,bench_block_cycles_lat800,264
-rmsc_refs3,bench_block_mean_cycles,257
-rmsc_refs3,bench_block_mean_cycles_lat360,257
-rmsc_refs3,bench_block_mean_cycles_lat400,263.7
-rmsc_refs3,bench_block_mean_cycles_lat600,300.1
-rmsc_refs3,bench_block_mean_cycles_lat800,336.5
-rmsc_refs3,bench_frame_cycles,29030
+rmsc_refs3,bench_block_cycles_f362,256
+rmsc_refs3,bench_block_cycles_f487,287.25
+rmsc_refs3,bench_block_cycles_f587,312.25
+rmsc_refs3,bench_block_cycles_f787,362.25
+rmsc_refs3,bench_block_longest_cycles,256
+rmsc_refs3,bench_frame_cycles,29031
+rmsc_refs3,bench_patch_cycles,432
+rmsc_refs3,bench_patch_cycles_f362,494
+rmsc_refs3,bench_patch_cycles_f487,615
+rmsc_refs3,bench_patch_cycles_f587,715
+rmsc_refs3,bench_patch_cycles_f787,915
+rmsc_refs3,bench_row_start_cycles,466
 rmsc_refs3,cell_area_um2,9788.69
 rmsc_refs3,core_area_um2,35154.4
 rmsc_refs3,die_area_um2,36840
@@ -90,16 +96,18 @@ rmsc_refs3,synth_cells,48564
 rmsc_refs3,timed_endpoints,47394
 rmsc_refs3,wire_length_um,506428
 rmsc_refs3_spares,bench_block_cycles,256
-rmsc_refs3_spares,bench_block_cycles_lat360,256
-rmsc_refs3_spares,bench_block_cycles_lat400,260
-rmsc_refs3_spares,bench_block_cycles_lat600,264
-rmsc_refs3_spares,bench_block_cycles_lat800,264
-rmsc_refs3_spares,bench_block_mean_cycles,257
-rmsc_refs3_spares,bench_block_mean_cycles_lat360,257
-rmsc_refs3_spares,bench_block_mean_cycles_lat400,263.7
-rmsc_refs3_spares,bench_block_mean_cycles_lat600,300.1
-rmsc_refs3_spares,bench_block_mean_cycles_lat800,336.5
-rmsc_refs3_spares,bench_frame_cycles,29030
+rmsc_refs3_spares,bench_block_cycles_f362,256
+rmsc_refs3_spares,bench_block_cycles_f487,287.25
+rmsc_refs3_spares,bench_block_cycles_f587,312.25
+rmsc_refs3_spares,bench_block_cycles_f787,362.25
+rmsc_refs3_spares,bench_block_longest_cycles,256
+rmsc_refs3_spares,bench_frame_cycles,29031
+rmsc_refs3_spares,bench_patch_cycles,432
+rmsc_refs3_spares,bench_patch_cycles_f362,494
+rmsc_refs3_spares,bench_patch_cycles_f487,615
+rmsc_refs3_spares,bench_patch_cycles_f587,715
+rmsc_refs3_spares,bench_patch_cycles_f787,915
+rmsc_refs3_spares,bench_row_start_cycles,466
 rmsc_refs3_spares,cell_area_um2,9969.15
 rmsc_refs3_spares,core_area_um2,35154.4
 rmsc_refs3_spares,die_area_um2,36840

@@ -39,6 +39,23 @@ the 670 north pins. That of `rmsc_refs3` is `doc/layout_refs3.png`.
 
 ## Changes
 
+Since release 2.1, with no change to any RTL, constraint or layout:
+
+- The patch latency bound is derived from the four patch slots: full rate
+  while a block's last patch beat comes within 494 cycles of its first
+  request, which with gap-free beats is a first beat within 408 cycles with
+  two references and 362 with three, and `(L + 530) / 4` cycles a block
+  beyond it (`doc/spec.rst`, Patch latency). The documents gave 512, 433 and
+  393 cycles and `6 / (4 + L/256)`, which the engine does not meet.
+- The benches of 1.2 and 2.0 judge the mean block time, run the latency check
+  at the documented bound and beyond it, and fail on the old figures
+  (`make rate-selftest`, in CI). `make row-start` measures the row start on
+  frames of 120 block columns (`runs/rate.rst`).
+- The interface and the specification state when a pending START is accepted at a frame's end,
+  which write makes a read wait, when FRAME_ABORTED sets, the clock and reset
+  limits, that no stream moves between frames, BUSY between a frame's end
+  and a pending START's acceptance, and the restart after `hresetn`.
+
 Release 2.1, `rmsc_refs3_spares`, since release 2.0:
 
 - 72 spare groups of 25 cells each (two scan flops, a register clock gate and
@@ -65,8 +82,10 @@ Release 2.0, `rmsc_refs3`, since release 1.2:
 - Three references per camera: a third matcher, predictor, bank column of
   three window banks and patch buffer, 14 SRAM macros, ID 0x524D0023. Ports,
   pin order, registers, clocks, modes and every budget are those of `rmsc`
-  (`doc/interface.rst`, Three references). At three references the DMA must
-  send a block's first patch beat within 393 cycles of its request (R3-1).
+  (`doc/interface.rst`, Three references). The patch latency bound stays at
+  494 cycles, which with 120 gap-free patch beats needs a block's first patch
+  beat within 362 cycles of its first request (`doc/spec.rst`, Patch latency;
+  R3-1).
 - Register clock gating: 267 gates in the RTL put 6,745 of the 10,804 flops
   (62.4%) behind a gate, and the layout clones gates whose flops lie far
   apart (496 gates), so that no buffer follows a gate (`doc/spec.rst`,
@@ -99,6 +118,13 @@ release 1.2 come from the release run r4 unless the row names another run;
 release 1.1's are from r3 and release 1.0's from r1. Run r5 gave the same
 sign-off figures for the three layouts of `rmsc`, the bench's time aside.
 Power and IR figures rest on abstract SRAM models and are estimates. Each level is flat, so the sign-off timing is already flat timing.
+The bench figures of 1.2, 2.0 and 2.1 come from runs t2 to t5 (`runs/rate.rst`), on the
+benches as they stand since the rate checks were restored. The block time is the mean
+interval between neighbouring blocks of a row from the ninth block on, and the row start
+is what a row of 120 blocks takes beyond 256 cycles a block with a prompt DMA
+(`doc/spec.rst`, Start of a stripe row). The own start-up check bounds the row start from
+the workload run, with the frame's own start and end shared over its 8 row starts, at
+1.27% with two references and 1.81% with three.
 
 | target | limit | release 2.1, `rmsc_refs3_spares` (r7) | release 2.0, `rmsc_refs3` (r5) | release 1.2 (r4) | release 1.1 (r3) | release 1.0 (r1) |
 |---|---|---|---|---|---|---|
@@ -107,8 +133,8 @@ Power and IR figures rest on abstract SRAM models and are estimates. Each level 
 | AHB-Lite clock, 533 MHz | 1,876 ps | met | met (in the setup figure above) | met | met | met |
 | scan shift, 100 MHz | setup and hold >= 0 | +1,367 ps, +0.8 ps | +1,366 ps, +4.6 ps | +1,245 ps, +4.6 ps | +1,252 ps, +4.6 ps | +1,271 ps, +4.7 ps |
 | grade derates in force at SS, TT and FF | 5% OCV, 10% SRAMs, 4% and 3% aging | 30 of 30 | 30 of 30 | 30 of 30 | 30 of 30 | 30 of 30 |
-| steady-state cycles per 16x16 block | at most 256 | 256 | 256 | 256 | 256 | 256 |
-| row start-up cost | within the 10% allowance | 1.81% of a 120-block row | 1.81% of a 120-block row | 1.27% | 1.27% | 1.27% |
+| steady-state cycles per 16x16 block | at most 256 | 256.00 on average (run t4) | 256.00 on average (run t3) | 256.00 on average (run t2) | 256, median (r3) | 256, median (r1) |
+| row start-up cost | within the 10% allowance | 358 cycles, 1.17% of a 120-block row (run t5) | same | 198 cycles, 0.64% (run t5) | not measured on 120 columns | not measured on 120 columns |
 | cells | `rmsc`: about 61,000 placed (`doc/spec.rst`, Routed cells); `rmsc_refs3`: ceiling 150,000 | 48,564 synthesized, 74,230 placed (1,800 spares, 34 hold buffers) | 48,564 synthesized, 72,396 placed | 45,014 synthesized, 61,516 placed | 44,951, 61,287 | 44,518, 60,726 |
 | SLVT share | at most 32% | 9.54% of the routed cells | 9.78% of the routed cells | 5.45% | 5.42% | 5.35% |
 | outline | 1.6:1, long edge north, fixed at RTL freeze | that of 2.0, now in the locked limits | 242.784 x 151.740 um die | 214.704 x 134.190 um die, unchanged | same | same |
@@ -164,9 +190,13 @@ Open for release 2.1:
 
 Open for release 2.0 and 2.1:
 
-- The bench's twelve runs take 45 to 52 s on the gated RTL, over the 40 s
-  that the sign-off command advises for its gate-level and mutant runs
+- The bench's twelve runs took 45 to 52 s on the gated RTL in the full
+  sign-offs of 2.0 and 2.1, over the 40 s that the sign-off command advises
+  for its gate-level and mutant runs, and 27 to 31 s in runs t3 and t4
   (`tests/bench.rst`).
+- The rate is checked on the workload case alone, with gap-free patches and
+  prompt outputs, and the row start and the allowance's latency come from
+  frames of 120 columns that `make row-start` writes and CI does not run.
 - 20 mutants of the new lines of 2.0 are argued equivalent, not proved, and
   several arguments rest on the sequencer's order of units.
 - Every layout has router markers, 4 in `rmsc` and 6 in `rmsc_refs3`: M4
@@ -241,8 +271,10 @@ with the unit and crossing checks at its count's width and their self-tests
 checks of its patched copy, its synthesis and the early sign-off of the
 synthesized netlist and of its placed DEF (`make refs3-ci`), and the spare
 checks and the checksum check on a small generated layout, each passing it
-and failing a damaged copy (`make spares-selftest-ci`). `.ci/run` runs
-three of these steps side by side, in about 15 minutes.
+and failing a damaged copy (`make spares-selftest-ci`), and the latency runs
+of the 1.2 and 2.0 benches failing on the old rate figures and passing on the
+documented ones (`make rate-selftest`). `.ci/run` runs three of these steps
+side by side, in about 15 minutes.
 
 | command | what it does |
 |---|---|
@@ -261,6 +293,8 @@ three of these steps side by side, in about 15 minutes.
 | `make view-check` | the timing views of the hand-off against the routed block at SS and FF |
 | `make eco2-ir-centre` | power and IR drop of release 1.2 fed at each pad's centre |
 | `make eco2-image` | redraws `doc/layout.png` from the routed DEF of release 1.2 |
+| `make rate-selftest` | the latency runs of the 1.2 and 2.0 benches on the old and the documented rate figures |
+| `make row-start` | the row start and the allowance's patch latency on frames of 120 block columns, at both reference counts |
 
 You need the installed sign-off command `signoff`, which is the project's
 sign-off, the tools named in `tools/README.rst` (which holds every
@@ -285,5 +319,5 @@ equivalent, in 29 minutes on eight jobs).
 | `doc/handoff.rst` | the hand-off items and the make command of each |
 | `eco/README.rst` | the patches and the ECO stage of releases 1.1 and 1.2, the patches of release 2.0, and the procedure for taking the spares of 2.1 into use |
 | `tests/bench.rst` | the testbench runs, the checks of releases 1.1, 1.2 and 2.0 and what each covers |
-| `runs/` | the run table (`runs.csv`) and the records of decisive runs, `eco1.rst`, `eco2.rst`, `release.rst`, `refs3.rst`, `spares.rst` and `markers.rst` last |
+| `runs/` | the run table (`runs.csv`) and the records of decisive runs, `eco1.rst`, `eco2.rst`, `release.rst`, `refs3.rst`, `spares.rst`, `markers.rst` and `rate.rst` last |
 | `signoff/` | the sign-off configurations of the five configurations, the locked limits and the open items |
