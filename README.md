@@ -45,16 +45,16 @@ Since release 2.1, with no change to any RTL, constraint or layout:
   while a block's last patch beat comes within 494 cycles of its first
   request, which with gap-free beats is a first beat within 408 cycles with
   two references and 362 with three, and `(L + 530) / 4` cycles a block
-  beyond it (`doc/spec.rst`, Patch latency). The documents gave 512, 433 and
-  393 cycles and `6 / (4 + L/256)`, which the engine does not meet.
-- The benches of 1.2 and 2.0 judge the mean block time, run the latency check
-  at the documented bound and beyond it, and fail on the old figures
-  (`make rate-selftest`, in CI). `make row-start` measures the row start on
+  beyond it (`doc/spec.rst`, Patch latency).
+- The benches of 1.2 and 2.0 judge the mean block time and run the latency
+  check at the documented bound and beyond it, and `make rate-selftest` (in
+  CI) sees that check fail on a wrong bound and rate. `make row-start` measures the row start on
   frames of 120 block columns (`runs/rate.rst`).
-- The interface and the specification state when a pending START is accepted at a frame's end,
-  which write makes a read wait, when FRAME_ABORTED sets, the clock and reset
-  limits, that no stream moves between frames, BUSY between a frame's end
-  and a pending START's acceptance, and the restart after `hresetn`.
+- The interface and the specification state when a pending START is
+  accepted at a frame's end, which write makes a read wait, when
+  FRAME_ABORTED sets, the clock and reset limits, that no stream moves
+  between frames, BUSY between a frame's end and a pending START's
+  acceptance, and the restart after `hresetn`.
 
 Release 2.1, `rmsc_refs3_spares`, since release 2.0:
 
