@@ -109,6 +109,28 @@ longer print (``bench_block_cycles_lat*`` and ``bench_block_mean_cycles*``)
 were taken out of ``runs/signoff.csv`` by hand. Those of ``rmsc`` and
 ``rmsc_eco1``, whose benches are frozen, stay.
 
+Whole sign-offs, runs t8 to t10
+-------------------------------
+
+On the same build, ``make signoff-eco2``, ``make signoff-refs3`` and
+``make signoff-spares`` ran the whole sign-off and the own checks of each
+layout on commit da1bd4f, one at a time:
+
+===  =====================  =================  =======  ==============================================
+run  configuration          verdict            minutes  besides
+===  =====================  =================  =======  ==============================================
+t8   ``rmsc_eco2``          SIGNOFF PASS (30)  18       mutants of the 1.2 lines: 36 of 36 killed
+t9   ``rmsc_refs3``         SIGNOFF PASS (29)  28       mutants of the 2.0 lines: 47 killed, 20
+                                                        equivalent, as before; bench 24.4 s
+t10  ``rmsc_refs3_spares``  SIGNOFF PASS (30)  17       every own check of the spare layout; bench
+                                                        25.9 s
+===  =====================  =================  =======  ==============================================
+
+The record check passed in each on the renewed rows (28 of 28 items), and so
+did the goals, the block time among them. Setup and hold kept their release
+figures (+24.8 and +4.6 ps, +26.4 and +4.6 ps, +31.3 and +0.8 ps). CI passed
+on commit da1bd4f in 8 min 6 s (run ci14), with ``make rate-selftest``.
+
 The sign-off's early run on the synthesized netlist of ``rmsc_refs3`` was
 tried again in run t7 with signoff 1.6d. It still requires the four scan-port
 exceptions to match a path before the chains are stitched, so its ``tool:``

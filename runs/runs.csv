@@ -94,3 +94,7 @@ t3,a8a8e17,bench,,,,,,,,as t2 for rmsc_refs3: the five function checks pass (cov
 t5,6668633,bench,,,,,,,,make row-start on frames of 120 block columns: row start 198 and 358 cycles with a prompt DMA and 207 and 414 at a first beat of 300; a row fits 33950.6 cycles up to a first beat of 510 (L 593.0) with two references and 459 (L 587.2) with three
 t6,6668633,bench,,,,,,,,make rate-selftest: the latency runs of 1.2 and 2.0 fail at all four points with the old figures (first beat 433 or 393 and (L + 1024) / 6) and pass with the documented ones; 4 passed in 17 s
 t4,a8a8e17,bench,,,,,,,,as t3 for rmsc_refs3_spares (the bench of 2.0 on the spare layout's netlists): the five function checks pass with the figures of t3; twelve bench runs 27.4 s
+ci14,da1bd4f,place,,,,,,,,CI run in a clean clone with an empty HOME on the restored rate checks: make -k -j 3 ci passes in 8 min 6 s with make rate-selftest (4 passed)
+t8,da1bd4f,signoff,24.8,0.0,4.6,,0,8009.5,61516,make signoff-eco2 on the build of t2 with the restored rate checks: SIGNOFF PASS (30 checks) with record and goals passing on the renewed bench figures; own checks pass and the mutants of the 1.2 lines 36 of 36 killed; 18 min
+t9,da1bd4f,signoff,26.4,0.0,4.6,,0,9788.7,72396,make signoff-refs3 on the same build: SIGNOFF PASS (29 checks) with record and goals passing; own checks pass; mutants of the 2.0 lines 47 of 67 killed and 20 equivalent as before; twelve bench runs 24.4 s; 28 min
+t10,da1bd4f,signoff,31.3,0.0,0.8,,0,9969.1,74230,make signoff-spares on the same build: SIGNOFF PASS (30 checks) with record and goals passing; every own check of the spare layout passes; twelve bench runs 25.9 s; 17 min

@@ -170,7 +170,10 @@ start-up and the two-step equivalence proof on a copy without the spares. The
 routed DEFs of 1.0, 1.1, 1.2 and 2.0 kept their release sums, and that of 2.1
 equals the one that run r6 built. On the same build, `make handoff-2.1` and
 its view check passed. Release 2.0 was signed off by run r5 and release 1.2
-of `rmsc` by run r4 in the same way.
+of `rmsc` by run r4 in the same way. With the rate checks restored in the
+benches of 1.2 and 2.0, the whole sign-offs of `rmsc_eco2`, `rmsc_refs3` and
+`rmsc_refs3_spares` passed again on commit da1bd4f, with their own checks
+(runs t8 to t10, `runs/rate.rst`).
 
 Open for release 2.1:
 
@@ -191,9 +194,9 @@ Open for release 2.1:
 Open for release 2.0 and 2.1:
 
 - The bench's twelve runs took 45 to 52 s on the gated RTL in the full
-  sign-offs of 2.0 and 2.1, over the 40 s that the sign-off command advises
-  for its gate-level and mutant runs, and 27 to 31 s in runs t3 and t4
-  (`tests/bench.rst`).
+  sign-offs of 2.0 and 2.1 beside other runs, over the 40 s that the sign-off
+  command advises for its gate-level and mutant runs, and 24 to 31 s in runs
+  t3, t4, t9 and t10 (`tests/bench.rst`).
 - The rate is checked on the workload case alone, with gap-free patches and
   prompt outputs, and the row start and the allowance's latency come from
   frames of 120 columns that `make row-start` writes and CI does not run.
