@@ -98,3 +98,4 @@ ci14,da1bd4f,place,,,,,,,,CI run in a clean clone with an empty HOME on the rest
 t8,da1bd4f,signoff,24.8,0.0,4.6,,0,8009.5,61516,make signoff-eco2 on the build of t2 with the restored rate checks: SIGNOFF PASS (30 checks) with record and goals passing on the renewed bench figures; own checks pass and the mutants of the 1.2 lines 36 of 36 killed; 18 min
 t9,da1bd4f,signoff,26.4,0.0,4.6,,0,9788.7,72396,make signoff-refs3 on the same build: SIGNOFF PASS (29 checks) with record and goals passing; own checks pass; mutants of the 2.0 lines 47 of 67 killed and 20 equivalent as before; twelve bench runs 24.4 s; 28 min
 t10,da1bd4f,signoff,31.3,0.0,0.8,,0,9969.1,74230,make signoff-spares on the same build: SIGNOFF PASS (30 checks) with record and goals passing; every own check of the spare layout passes; twelve bench runs 25.9 s; 17 min
+ci15,5940df0,place,,,,,,,,CI run in a clean clone with an empty HOME on the records of the rate runs: make -k -j 3 ci passes in 6 min 55 s
